@@ -1,0 +1,68 @@
+Kilifi-PFE design review
+========================
+
+The plan was reviewed before design work by readers who had no part in it and who had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets. Each fault below was shown by a failing case, and the plan was changed as stated. Rows R8 to R10 come from a second reading of the plan after the interface was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The kit's fakeram models OR each write into the old word and start unknown. The initializer's zero write leaves X, aging cannot clear a mask bit, and a freed pillar reused by another cell reads the OR of both.
+     - high
+     - Own macro models with plain overwrite, used in every simulation and named as the macros' models in sign-off. Staging registers hold read data, since it is valid only in the cycle after a read.
+     - Wrapper tests (A, B, 0 at one address). Partition bench run of six frames that free and reuse pillars. Top bench ``frames`` run.
+   * - R2
+     - Ready is registered on both sides of the boundary. Four back-to-back detections to one sector overwrite one another in the port register, and a grid beat is lost when ``npu_ready`` drops while one sector streams.
+     - high
+     - Every receiving port has a FIFO with room for the round trip, and ready means that much free space.
+     - Top bench ``burst`` run: 2,048 detections to one sector at one a cycle, ``npu_ready`` stalls of 1 to 8 cycles at every phase and one long stall.
+   * - R3
+     - The tap controller sees ``idle`` two registers late. After END to an empty sector the gate closes before ``idle`` falls. After reset, with ``idle`` resetting to 1, the gate closes before the initializer runs.
+     - high
+     - ``idle`` counts port registers and FIFOs as work and resets to 0 at both ends. After reset the taps stay forced on until every ``in_ready`` has been seen high. (R8 replaces the rule for words in flight.)
+     - Top bench ``gaps`` and ``reset`` runs. RTL assertion that no tap is off while a word is in flight to its partition.
+   * - R4
+     - A cell with three detections per frame fills its eight slots by frame 2, and every later point is dropped.
+     - medium
+     - A new point for a full pillar replaces the oldest slot, the lowest-numbered on ties.
+     - Partition bench run with one cell at 3, 4 and 10 detections per frame for eight frames.
+   * - R5
+     - A lost END leaves frame 5's points with age 0 at encode 9, so they are encoded as current.
+     - medium
+     - START advances the frame number. A START in an open frame first performs the END actions. An END with no open frame is dropped.
+     - Top bench ``frames`` run with START, START, END and END, END.
+   * - R6
+     - At C = 1, with every sector's full pillars at one end of the cell order, the grid takes about 48,000 cycles, over the 40,000 limit. An even workload hides it.
+     - high
+     - C is 2, 3 or 4, and then set nearest 24,000 cells.
+     - Top bench ``packed_start`` and ``packed_end`` runs, each printing ``FIGURE grid_out_cycles``.
+   * - R7
+     - A boundary crossing at FF misses hold by 4 to 19 ps on about 840 bits, hidden by the 470 ps budgets until flat timing.
+     - high
+     - Skew target of 15 ps, and minimum port delays on each side that assume the other side's clock 40 ps late at FF. Port registers are not SLVT.
+     - Flat hold at FF with extracted parasitics, worst boundary slack per partition and direction (own script, not yet run).
+   * - R8
+     - A partition ends its last detection as END is sent. Its ``idle`` register is already 1 while END is in the spine's port-side register. The spine has seen ``idle`` low after sending END, the tap closes as END reaches the partition's port register, and END waits for the next packet.
+     - high
+     - A counter restarted at each word sent holds the tap on for 8 cycles, which covers the trip into the input FIFO and the return of ``idle``. After that the tap closes only while ``idle`` is high and nothing for the partition is in the spine.
+     - Top bench ``gaps`` run (END after gaps of 0 to 20 cycles) and the tap assertion.
+   * - R9
+     - Sectors 0, 2 and 3 are empty and sector 1 has 256 full pillars at the start of its cell order. END of frame f is followed at once by START and END of an empty frame. The empty sectors finish frame f in about 12,300 cycles and begin the next grid while sector 1 still sends frame f, so the NPU gets sector 0's cells twice before frame f is complete.
+     - high
+     - After a partition's last-cell beat the merge takes nothing more from it until the last-cell beats of all four have been sent.
+     - Top bench ``merge`` run.
+   * - R10
+     - START or new weights sent right after END take effect during the encode. The frame number then advances mid-scan, an unread age-3 point becomes age 0 and is kept four more frames with the wrong pose, and new weights apply to only part of the grid.
+     - high
+     - From END until the encode has produced its last cell, the partition takes nothing from its input FIFO. Later words apply in order.
+     - Top bench ``gaps`` and ``frames`` runs, with START and configuration directly after END.
+
+Checked and found consistent: the macro area against the outline at 53%, pin counts on every edge, routing room in the bank channels, the scatter loop's SRAM-to-SRAM timing (about 615 ps left), the ingress stage count, the tap enable path, partition IR drop with the stock strap pitch, and idle power.
+
+With the simplest two-cycle scatter schedule each read already follows the previous write, so the merge would not be needed for correctness there. The pipeline registers the SRAM outputs for timing, which puts a read ahead of the previous write, so the merge is kept.
