@@ -1,0 +1,33 @@
+// Simulation model of fakeram_256x64: single port, plain overwrite, read data one cycle after a read
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0]   rd_out;
+  input      [7:0]    addr_in;
+  input               we_in;
+  input      [63:0]   wd_in;
+  input               clk;
+  input               ce_in;
+
+  reg [63:0]   mem [0:255];
+
+  // The output holds read data only in the cycle after a read, and is unknown after a write
+  // or an idle cycle, so a design that relies on a held output fails in simulation.
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {64{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
