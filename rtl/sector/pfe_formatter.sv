@@ -1,8 +1,6 @@
 // Formatter: moves a point by the cumulative pose of its age and packs its six INT8 features.
-// Four stages: pose select, the yaw half products with the translation sums, the full yaw
-// products, then the final sums with saturation. Each yaw product is split on the high and
-// low nibble of the coordinate to keep the multiply within one stage. Features leave as
-// {age, RCS, Doppler, z, y, x}, one byte each.
+// Three stages: pose select, the two yaw products with the translation sums, then the final
+// sums with saturation. Features leave as {age, RCS, Doppler, z, y, x}, one byte each.
 module pfe_formatter (
   input  logic             clk,
   input  logic             rst_n,
@@ -37,20 +35,6 @@ module pfe_formatter (
   logic [1:0]  select_age;
   logic [39:0] select_pose;
 
-  logic        half_valid;
-  logic        half_first;
-  logic        half_last;
-  logic [13:0] half_high_x;
-  logic [13:0] half_low_x;
-  logic [13:0] half_high_y;
-  logic [13:0] half_low_y;
-  logic [10:0] half_offset_x;
-  logic [10:0] half_offset_y;
-  logic [10:0] half_offset_z;
-  logic [7:0]  half_doppler;
-  logic [6:0]  half_rcs;
-  logic [1:0]  half_age;
-
   logic        product_valid;
   logic        product_first;
   logic        product_last;
@@ -80,13 +64,11 @@ module pfe_formatter (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
-      half_valid <= 1'b0;
       product_valid <= 1'b0;
       feature_valid <= 1'b0;
     end else begin
       select_valid <= point_valid;
-      half_valid <= select_valid;
-      product_valid <= half_valid;
+      product_valid <= select_valid;
       feature_valid <= product_valid;
     end
   end
@@ -102,7 +84,7 @@ module pfe_formatter (
     end
   end
 
-  // yaw half products and translations
+  // yaw products and translations
   assign point_x = select_point[7:0];
   assign point_y = select_point[15:8];
   assign point_z = select_point[23:16];
@@ -111,40 +93,23 @@ module pfe_formatter (
   assign shift_y = select_pose[29:20];
   assign shift_z = select_pose[39:30];
 
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      half_high_x <= $signed(yaw) * $signed(point_y[7:4]);
-      half_low_x <= $signed(yaw) * $signed({1'b0, point_y[3:0]});
-      half_high_y <= $signed(yaw) * $signed(point_x[7:4]);
-      half_low_y <= $signed(yaw) * $signed({1'b0, point_x[3:0]});
-      half_offset_x <= {{3{point_x[7]}}, point_x} + {shift_x[9], shift_x};
-      half_offset_y <= {{3{point_y[7]}}, point_y} + {shift_y[9], shift_y};
-      half_offset_z <= {{3{point_z[7]}}, point_z} + {shift_z[9], shift_z};
-      half_doppler <= select_point[31:24];
-      half_rcs <= select_point[38:32];
-      half_age <= select_age;
-      half_first <= select_first;
-      half_last <= select_last;
-    end
-  end
-
   // The products are divided by 128 rounding towards minus infinity, which is the arithmetic
   // shift taken by keeping bits 17 to 7.
-  assign product_full_x = {half_high_x, 4'h0} + {{4{half_low_x[13]}}, half_low_x};
-  assign product_full_y = {half_high_y, 4'h0} + {{4{half_low_y[13]}}, half_low_y};
+  assign product_full_x = $signed(yaw) * $signed(point_y);
+  assign product_full_y = $signed(yaw) * $signed(point_x);
 
   always_ff @(posedge clk) begin
-    if (half_valid) begin
+    if (select_valid) begin
       product_x <= product_full_x[17:7];
       product_y <= product_full_y[17:7];
-      offset_x <= half_offset_x;
-      offset_y <= half_offset_y;
-      offset_z <= half_offset_z;
-      product_doppler <= half_doppler;
-      product_rcs <= half_rcs;
-      product_age <= half_age;
-      product_first <= half_first;
-      product_last <= half_last;
+      offset_x <= {{3{point_x[7]}}, point_x} + {shift_x[9], shift_x};
+      offset_y <= {{3{point_y[7]}}, point_y} + {shift_y[9], shift_y};
+      offset_z <= {{3{point_z[7]}}, point_z} + {shift_z[9], shift_z};
+      product_doppler <= select_point[31:24];
+      product_rcs <= select_point[38:32];
+      product_age <= select_age;
+      product_first <= select_first;
+      product_last <= select_last;
     end
   end
 

@@ -1,8 +1,6 @@
 // Matrix array: six INT8 features by CHANNELS_PER_CYCLE channels of multiply-accumulate.
 // A point's features are held for 16/C cycles while the channel groups pass in turn, each
-// group through weight select, half products, products, two partial sums and the final sum
-// with its bias. Each product is split on the feature's high and low nibble to keep the
-// multiply within one stage.
+// group through weight select, products, two partial sums and the final sum with its bias.
 module pfe_matrix_array #(
   parameter int CHANNELS_PER_CYCLE = 2
 ) (
@@ -38,14 +36,6 @@ module pfe_matrix_array #(
   logic [47:0]            select_features;
   logic [C-1:0][47:0]     select_weights;
   logic [C-1:0][15:0]     select_biases;
-
-  logic                   half_valid;
-  logic [3:0]             half_group;
-  logic                   half_first;
-  logic                   half_last;
-  logic [C-1:0][5:0][11:0] half_high;
-  logic [C-1:0][5:0][11:0] half_low;
-  logic [C-1:0][15:0]     half_biases;
 
   logic                   product_valid;
   logic [3:0]             product_group;
@@ -100,8 +90,7 @@ module pfe_matrix_array #(
       sum_valid <= 1'b0;
     end else begin
       select_valid <= group_load;
-      half_valid <= select_valid;
-      product_valid <= half_valid;
+      product_valid <= select_valid;
       partial_valid <= product_valid;
       sum_valid <= partial_valid;
     end
@@ -124,16 +113,10 @@ module pfe_matrix_array #(
   // group flags through the stages
   always_ff @(posedge clk) begin
     if (select_valid) begin
-      half_group <= select_group;
-      half_first <= select_first;
-      half_last <= select_last;
-      half_biases <= select_biases;
-    end
-    if (half_valid) begin
-      product_group <= half_group;
-      product_first <= half_first;
-      product_last <= half_last;
-      product_biases <= half_biases;
+      product_group <= select_group;
+      product_first <= select_first;
+      product_last <= select_last;
+      product_biases <= select_biases;
     end
     if (product_valid) begin
       partial_group <= product_group;
@@ -150,21 +133,12 @@ module pfe_matrix_array #(
 
   for (genvar lane = 0; lane < C; lane++) begin : g_lane
 
-    // half products on the signed high and unsigned low nibble, then their sum
+    // products
     for (genvar feature = 0; feature < 6; feature++) begin : g_feature
       always_ff @(posedge clk) begin
         if (select_valid) begin
-          half_high[lane][feature] <= $signed(select_weights[lane][8*feature +: 8])
-                                      * $signed(select_features[8*feature + 4 +: 4]);
-          half_low[lane][feature] <= $signed(select_weights[lane][8*feature +: 8])
-                                     * $signed({1'b0, select_features[8*feature +: 4]});
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (half_valid) begin
-          products[lane][feature] <= {half_high[lane][feature], 4'h0}
-                                     + {{4{half_low[lane][feature][11]}}, half_low[lane][feature]};
+          products[lane][feature] <= $signed(select_weights[lane][8*feature +: 8])
+                                     * $signed(select_features[8*feature +: 8]);
         end
       end
     end

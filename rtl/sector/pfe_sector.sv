@@ -22,7 +22,7 @@ module pfe_sector #(
 );
 
   localparam int INPUT_DEPTH = 8;
-  localparam int RESULT_DEPTH = 4;
+  localparam int RESULT_DEPTH = 2;
 
   localparam logic [1:0] KIND_DETECTION = 2'b00;
   localparam logic [1:0] KIND_START = 2'b01;
