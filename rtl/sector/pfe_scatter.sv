@@ -163,10 +163,15 @@ module pfe_scatter (
   assign allocate = c_valid && !c_lane[8] && any_free;
   assign c_keep = c_lookup || allocate;
 
+  // The new lane and the slot tag below are written through a decode of their index. Yosys
+  // turns a part-select write at a variable offset into a select with a negative base, which
+  // the netlist simulation in Verilator gets wrong.
   always_comb begin
     c_new_word = c_word;
-    if (allocate) begin
-      c_new_word[9*c_cell[2:0] +: 9] = {1'b1, next_free};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (allocate && c_cell[2:0] == 3'(lane)) begin
+        c_new_word[9*lane +: 9] = {1'b1, next_free};
+      end
     end
   end
 
@@ -234,8 +239,12 @@ module pfe_scatter (
       end
     end
     e_new_entry = e_entry;
-    e_new_entry[{2'b00, e_slot}] = 1'b1;
-    e_new_entry[8 + 2*e_slot +: 2] = frame_number;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (e_slot == 3'(slot)) begin
+        e_new_entry[slot] = 1'b1;
+        e_new_entry[8 + 2*slot +: 2] = frame_number;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
