@@ -1,0 +1,73 @@
+# kilifi_pfe on ASAP7: OpenROAD-flow-scripts settings by stage
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/kilifi_pfe
+FLOW_LIB := $(PROJECT_ROOT)/flow/lib
+SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_views/results/asap7/pfe_sector/base
+
+export DESIGN_NAME = kilifi_pfe
+export DESIGN_NICKNAME = kilifi_pfe
+export PLATFORM = asap7
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/kilifi_pfe
+export SKIP_REPORT_METRICS = 1
+
+# The partitions are hard macros, from the views of the placed partition.
+export ADDITIONAL_LEFS = $(SECTOR_VIEWS)/pfe_sector.lef
+export ADDITIONAL_LIBS = $(SECTOR_VIEWS)/pfe_sector_slow.lib
+
+# corners: synthesis maps at SS, the back end repairs at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SECTOR_VIEWS)/pfe_sector_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SECTOR_VIEWS)/pfe_sector_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/stage_load.tcl
+export DERATE_SDC_FILE = $(PROJECT_ROOT)/constraints/kilifi_pfe/derate.sdc
+
+# The first Vt gives the flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Yosys maps flops to DFFHQx4, which has no scan twin. The platform sets this list with '=',
+# so it is overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/kilifi_pfe/flow.sdc
+export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/kilifi_pfe/scan.sdc
+export SYNTH_WRAPPERS = pfe_reset_pipe* pfe_clock_gate*
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/keep_wrappers.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+# ABC reads the period from here, since the SDC takes it from a variable.
+export ABC_CLOCK_PERIOD_IN_PS = 940
+
+# floorplan: floorplan.tcl swaps in the scan flops and sizes the spine, then places the
+# partitions and pins, then defines the grid
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/floorplan.tcl
+export SPINE_UTILIZATION = 55
+export SPINE_ROUTING_SHARE = 50
+export CHANNEL_MIDDLE = 5.0
+export CHANNEL_SOUTH = 8.0
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement: chains are stitched by location after global placement
+export SCAN_CHAINS = 8
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch_chains.tcl
+export PLACE_DENSITY = 0.65
+
+# clock tree: timing is repaired against budgets measured on the built tree. The flow unsets
+# SDC_FILE by then, so clock.tcl reads the constraints under a name of its own.
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
+
+# ECO
+export TOP_ECO_TCL = $(TOP_FLOW)/eco.tcl

@@ -1,0 +1,60 @@
+# kilifi_pfe top level: partition views, then the top through placement
+TOP_CORES := 4
+PYTHON_EXE ?= /opt/eda/bin/python3
+SECTOR_CONFIG ?= $(CURDIR)/flow/pfe_sector/config.mk
+SECTOR_RESULTS ?= $(CURDIR)/build/flow/pfe_sector/results/asap7/pfe_sector/base
+
+TOP_CONFIG := $(CURDIR)/flow/kilifi_pfe/config.mk
+TOP_BUILD := $(CURDIR)/build/flow/kilifi_pfe
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/kilifi_pfe/base
+TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES)
+
+# Partition views from its placed database. They are written in a work area of their own, one
+# session a corner, because with several corners loaded every view gets the slow clock-to-output.
+# The SDC loses its driving cells first, since write_timing_model would add the clock driver's
+# delay to every arc.
+SECTOR_VIEWS := $(CURDIR)/build/flow/sector_views
+SECTOR_VIEW_RESULTS := $(SECTOR_VIEWS)/results/asap7/pfe_sector/base
+SECTOR_VIEW_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SECTOR_CONFIG) \
+  WORK_HOME=$(SECTOR_VIEWS) NUM_CORES=$(TOP_CORES) ABSTRACT_SOURCE=3_place
+
+.PHONY: abstract-sector-place
+abstract-sector-place: $(SECTOR_VIEW_RESULTS)/pfe_sector.lef
+
+# While the partition is being rebuilt its database is missing, and the views on hand are kept.
+$(SECTOR_VIEW_RESULTS)/pfe_sector.lef: $(wildcard $(SECTOR_RESULTS)/3_place.odb)
+	mkdir -p $(SECTOR_VIEW_RESULTS)
+	cp $(SECTOR_RESULTS)/3_place.odb $(SECTOR_VIEW_RESULTS)/3_place.odb
+	grep -v '^set_driving_cell' $(SECTOR_RESULTS)/3_place.sdc > $(SECTOR_VIEW_RESULTS)/3_place.sdc
+	$(SECTOR_VIEW_FLOW) CORNERS=slow do-generate_abstract
+	$(SECTOR_VIEW_FLOW) CORNERS=fast do-generate_abstract
+	$(SECTOR_VIEW_FLOW) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  do-generate_abstract
+
+# top level
+.PHONY: synth-top floorplan-top place-top
+synth-top: abstract-sector-place
+	$(TOP_FLOW) synth
+
+floorplan-top: synth-top
+	$(TOP_FLOW) floorplan
+
+place-top: floorplan-top
+	$(TOP_FLOW) place
+
+# timing of the placed top at each corner, against the partition views
+.PHONY: timing-top
+timing-top: place-top
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/kilifi_pfe/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+# picture of the placed top
+.PHONY: picture-top
+picture-top: place-top
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_BOXES=$(TOP_BUILD)/place_boxes.txt \
+	  openroad -no_init -exit $(CURDIR)/flow/kilifi_pfe/dump_placement.tcl
+	$(PYTHON_EXE) flow/kilifi_pfe/picture.py $(TOP_BUILD)/place_boxes.txt $(TOP_BUILD)/kilifi_pfe_place.png
+
+# sign-off on the placed top: constraints and taps
+.PHONY: early-top
+early-top: place-top
+	signoff run signoff/kilifi_pfe.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/so_early

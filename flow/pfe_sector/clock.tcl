@@ -1,0 +1,66 @@
+# pfe_sector clock tree hooks, sourced before the tree (PRE_CTS_TCL) and after it (POST_CTS_TCL)
+set block [ord::get_db_block]
+
+if {![info exists ::sector_sram_clocks]} {
+    # The tree builder puts SRAMs on a macro tree of their own, which arrives well ahead of the
+    # flops. Their clock pins leave the clock net here and join the register tree afterwards.
+    set ::sector_sram_clocks {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set pin [$inst findITerm clk]
+            lappend ::sector_sram_clocks $pin
+            $pin disconnect
+        }
+    }
+    utl::info FLW 730 "Took [llength $::sector_sram_clocks] SRAM clock pins off the clock net."
+
+} else {
+    # leaf nets of the register tree and the places of their buffers
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set sinks 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[[$term getMTerm] getName] eq "CLK"} {
+                incr sinks
+            }
+        }
+        if {$driver ne "" && $sinks > 0} {
+            set box [$driver getBBox]
+            lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+
+    # each SRAM clock pin joins the nearest leaf
+    foreach pin $::sector_sram_clocks {
+        set box [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set best 0
+        foreach leaf $leaves {
+            lassign $leaf net x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $net
+                set best $distance
+            }
+        }
+        $pin connect $nearest
+    }
+    utl::info FLW 731 "Joined [llength $::sector_sram_clocks] SRAM clock pins to the register tree."
+
+    # Port budgets count from the built tree, so the constraints are read again before repair.
+    set ::clock_tree_built 1
+    read_sdc $::env(SECTOR_SDC_FILE)
+    read_sdc $::env(SCAN_SDC_FILE)
+    estimate_parasitics -placement
+    repair_timing_helper
+    detailed_placement
+    check_placement -verbose
+}

@@ -1,0 +1,1 @@
+# pfe_sector ECO round on the frozen database
