@@ -10,7 +10,8 @@ CHECK_FLOORPLAN = openroad -no_init -python -exit scripts/check_floorplan.py
 all: place-sector floorplan-check early-sector
 
 .PHONY: ci
-ci: floorplan-check floorplan-check-detects early-sector
+ci:
+	scripts/ci.sh
 
 # partition, one stage after the other; each stage keeps its database
 .PHONY: synth-sector floorplan-sector place-sector cts-sector route-sector final-sector
@@ -31,6 +32,26 @@ route-sector: cts-sector
 
 final-sector: route-sector
 	$(SECTOR_FLOW) finish
+
+# Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF
+# and TT. Each Liberty is written in a session of its own with one corner loaded, because with
+# several loaded every view gets the slow clock-to-output. The SDC loses its driving cells
+# first, since write_timing_model would add the clock driver's delay to every arc.
+SECTOR_FINAL_VIEWS := $(CURDIR)/build/flow/sector_final_views
+SECTOR_FINAL_VIEW_RESULTS := $(SECTOR_FINAL_VIEWS)/results/asap7/pfe_sector/base
+SECTOR_FINAL_VIEW_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SECTOR_CONFIG) \
+  WORK_HOME=$(SECTOR_FINAL_VIEWS) NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=6_final
+
+.PHONY: views-sector
+views-sector: final-sector
+	mkdir -p $(SECTOR_FINAL_VIEW_RESULTS)
+	cp $(SECTOR_RESULTS)/6_final.odb $(SECTOR_RESULTS)/6_final.v $(SECTOR_RESULTS)/6_final.spef \
+	  $(SECTOR_RESULTS)/6_final.gds $(SECTOR_FINAL_VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(SECTOR_RESULTS)/6_final.sdc > $(SECTOR_FINAL_VIEW_RESULTS)/6_final.sdc
+	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=slow do-generate_abstract
+	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=fast do-generate_abstract
+	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  do-generate_abstract
 
 # timing of the placed partition at each corner
 .PHONY: timing-sector
@@ -77,3 +98,20 @@ early-sector: place-sector
 .PHONY: clean-sector
 clean-sector:
 	rm -rf $(SECTOR_BUILD)
+
+# placed partition: legal macros and cells, every supply pin and grid connected
+PLACED_CHECK = openroad -no_init -exit -threads 4 flow/lib/check_placed.tcl
+.PHONY: placed-check placed-check-detects
+placed-check: place-sector
+	PLACED_ODB=$(SECTOR_RESULTS)/3_place.odb $(PLACED_CHECK)
+
+# The check must reject a database with overlapping macros and a cell cut off its supply.
+placed-check-detects: place-sector
+	mkdir -p build/flow/placed_detects
+	PLACED_ODB=$(SECTOR_RESULTS)/3_place.odb BAD_ODB=build/flow/placed_detects/bad.odb \
+	  openroad -no_init -exit tests/cases/placed/break_placement.tcl > build/flow/placed_detects/break.log
+	! PLACED_ODB=build/flow/placed_detects/bad.odb $(PLACED_CHECK) > build/flow/placed_detects/check.log
+	grep '^FAIL  macros .* overlap' build/flow/placed_detects/check.log
+	grep '^FAIL  .* supply pins unconnected' build/flow/placed_detects/check.log
+
+include flow/kilifi_pfe/top.mk

@@ -1,6 +1,6 @@
 # kilifi_pfe on ASAP7: OpenROAD-flow-scripts settings by stage
 PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-TOP_FLOW := $(PROJECT_ROOT)/flow/kilifi_pfe
+TOP_SCRIPTS := $(PROJECT_ROOT)/flow/kilifi_pfe
 FLOW_LIB := $(PROJECT_ROOT)/flow/lib
 SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_views/results/asap7/pfe_sector/base
 
@@ -19,7 +19,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SECTOR_VIEWS)/pfe_sector_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SECTOR_VIEWS)/pfe_sector_fast.lib
-export LAYER_PARASITICS_FILE = $(TOP_FLOW)/stage_load.tcl
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/stage_load.tcl
 export DERATE_SDC_FILE = $(PROJECT_ROOT)/constraints/kilifi_pfe/derate.sdc
 
 # The first Vt gives the flops and clock buffers.
@@ -45,9 +45,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 940
 
 # floorplan: floorplan.tcl swaps in the scan flops and sizes the spine, then places the
 # partitions and pins, then defines the grid
-export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
-export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
-export PDN_TCL = $(TOP_FLOW)/floorplan.tcl
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
+export PDN_TCL = $(TOP_SCRIPTS)/floorplan.tcl
 export SPINE_UTILIZATION = 55
 export SPINE_ROUTING_SHARE = 50
 export CHANNEL_MIDDLE = 5.0
@@ -57,17 +57,17 @@ export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement: chains are stitched by location after global placement
+# placement: the tap clock gates are fixed beside the partition clk pins first, and chains are
+# stitched by location after global placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place_taps.tcl
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch_chains.tcl
 export PLACE_DENSITY = 0.65
 
 # clock tree: timing is repaired against budgets measured on the built tree. The flow unsets
 # SDC_FILE by then, so clock.tcl reads the constraints under a name of its own.
-export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/clock.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 
-# ECO
-export TOP_ECO_TCL = $(TOP_FLOW)/eco.tcl
