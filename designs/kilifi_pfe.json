@@ -37,7 +37,8 @@
                          "+test=frames",
                          "+test=gaps",
                          "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
-                         "+test=merge"]},
+                         "+test=merge",
+                         "+test=aging"]},
   "spec": "doc/specification.rst",
   "model": "model/pfe_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "pfe_sector"],

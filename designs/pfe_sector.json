@@ -27,7 +27,8 @@
                          "+test=reuse",
                          "+test=stalls",
                          "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-                         "+test=frames"]},
+                         "+test=frames",
+                         "+test=pillars"]},
   "spec": "doc/specification.rst",
   "model": "model/pfe_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],

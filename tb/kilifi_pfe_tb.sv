@@ -8,6 +8,15 @@ module kilifi_pfe_tb;
   localparam int GRID_OUT_LIMIT = 40000;
   localparam int READY_AFTER_RESET_LIMIT = 300;
   localparam int MIN_RESET_CYCLES = 8;
+  // A stall this long fills every egress station, so each unfinished sector then has a beat ready.
+  localparam int ROUND_ROBIN_STALL = 1000;
+  // Up to four beats after the held one may have been chosen before the stations filled, in the
+  // merge's output stages, so the check starts after them. Each station holds at least four
+  // beats, so the three rounds after that are in strict order.
+  localparam int ROUND_ROBIN_SKIP = 4;
+  localparam int ROUND_ROBIN_ROUNDS = 3;
+  localparam int FLOOD_HELD_CYCLES = 16;
+  localparam int FLOOD_LIMIT = 4000;
 
   localparam logic [7:0] OP_HEADER = 8'hA5;
   localparam logic [3:0] OP_SEND = 4'h1;
@@ -17,6 +26,7 @@ module kilifi_pfe_tb;
   localparam logic [3:0] OP_READY = 4'h5;
   localparam logic [3:0] OP_MARK = 4'h6;
   localparam logic [3:0] OP_WAIT_BEATS = 4'h7;
+  localparam logic [3:0] OP_FLOOD = 4'h9;
   localparam logic [3:0] OP_FINISH = 4'hF;
 
   localparam int READY_ALWAYS = 0;
@@ -74,6 +84,7 @@ module kilifi_pfe_tb;
   longint       wait_limit;
   logic         in_reset_op;
   logic         reset_hold;
+  longint       flood_held;
   logic         finished;
 
   // Checker state
@@ -92,6 +103,12 @@ module kilifi_pfe_tb;
   int           expect_end [4];
   logic         stalled;
   logic [143:0] stalled_data;
+
+  // Merge order after a long stall
+  longint       stall_cycles;
+  int           round_robin_left;
+  int           round_robin_skip;
+  int           previous_sector;
 
   // NPU ready generator
   int           ready_mode;
@@ -131,6 +148,16 @@ module kilifi_pfe_tb;
       fail($sformatf("grid beat %h with no grid pending", beat));
       return;
     end
+    if (round_robin_skip > 0) begin
+      round_robin_skip--;
+    end else if (round_robin_left > 0) begin
+      if (sector != next_active_sector(previous_sector)) begin
+        fail($sformatf("merge sent sector %0d after sector %0d, round-robin gives sector %0d", sector,
+                       previous_sector, next_active_sector(previous_sector)));
+      end
+      round_robin_left--;
+    end
+    previous_sector = sector;
     if (beat[142] != (grid_beats == 0)) begin
       fail($sformatf("first-beat flag %0d on beat %0d of grid %0d", beat[142], grid_beats, current_grid));
     end
@@ -160,11 +187,30 @@ module kilifi_pfe_tb;
         end
       end
       current_grid++;
+      round_robin_left = 0;
+      round_robin_skip = 0;
       if (current_grid < grid_count) begin
         open_grid(current_grid);
       end
     end
   endtask
+
+  // next sector after this one, in cyclic order, that has not yet sent its last cell
+  function automatic int next_active_sector(input int sector);
+    for (int step = 1; step <= 4; step++) begin
+      if (next_cell[(sector + step) % 4] < GRID_BEATS / 4) return (sector + step) % 4;
+    end
+    return sector;
+  endfunction
+
+  function automatic int active_sectors();
+    int count;
+    count = 0;
+    for (int s = 0; s < 4; s++) begin
+      if (next_cell[s] < GRID_BEATS / 4) count++;
+    end
+    return count;
+  endfunction
 
   task automatic print_mark(input int code);
     case (code)
@@ -240,6 +286,11 @@ module kilifi_pfe_tb;
     if (grid_count > 0) open_grid(0);
     stalled = 1'b0;
     stalled_data = '0;
+    stall_cycles = 0;
+    round_robin_left = 0;
+    round_robin_skip = 0;
+    previous_sector = 0;
+    flood_held = 0;
     reset_age = 0;
     awaiting_ready = 1'b0;
     cycles_since_release = 0;
@@ -288,6 +339,9 @@ module kilifi_pfe_tb;
       if (reset_age >= 2 && dsp_ready) fail("dsp_ready high in reset");
       if (reset_age >= 2 && npu_valid) fail("npu_valid high in reset");
       stalled = 1'b0;
+      stall_cycles = 0;
+      round_robin_left = 0;
+      round_robin_skip = 0;
     end else if (reset_age > 0) begin
       reset_age = 0;
       awaiting_ready = 1'b1;
@@ -326,7 +380,14 @@ module kilifi_pfe_tb;
       end
       stalled = npu_valid && !npu_ready;
       stalled_data = npu_data;
-      if (npu_valid && npu_ready) check_beat(npu_data);
+      if (npu_valid && npu_ready) begin
+        check_beat(npu_data);
+        if (stall_cycles >= ROUND_ROBIN_STALL && current_grid < closed_grids) begin
+          round_robin_left = ROUND_ROBIN_ROUNDS * active_sectors();
+          round_robin_skip = ROUND_ROBIN_SKIP;
+        end
+      end
+      stall_cycles = stalled ? stall_cycles + 1 : 0;
     end
 
     // Sequencer
@@ -337,6 +398,17 @@ module kilifi_pfe_tb;
       advance = 1'b1;
     end else if (op_code == OP_SEND && sending) begin
       dsp_valid <= 1'b1;
+    end else if (op_code == OP_FLOOD) begin
+      // the same beat again after every transfer, until dsp_ready holds it off
+      dsp_valid <= 1'b1;
+      flood_held = (dsp_valid && !dsp_ready) ? flood_held + 1 : 0;
+      wait_count++;
+      if (flood_held >= FLOOD_HELD_CYCLES) begin
+        advance = 1'b1;
+      end else if (wait_count > wait_limit) begin
+        fail($sformatf("dsp_ready still taking beats %0d cycles into the flood", wait_limit));
+        advance = 1'b1;
+      end
     end else if (op_code == OP_IDLE) begin
       wait_count--;
       advance = (wait_count <= 0);
@@ -399,10 +471,20 @@ module kilifi_pfe_tb;
         OP_RESET: begin
           if (op_data[31:0] < MIN_RESET_CYCLES) fail("case asks for a reset below the minimum");
           rst_n <= 1'b0;
-          dsp_valid <= 1'b0;
           wait_count = longint'(op_data[31:0]);
           reset_hold = op_flags[0];
-          sending = 1'b0;
+          if (op_flags[1]) begin
+            // the held beat stays offered through the reset and is the next op's beat
+            if (stim[op_index + 1][67:64] != OP_SEND || stim[op_index + 1][63:0] != dsp_data) begin
+              fail("a reset that keeps the offered beat must be followed by that beat");
+            end
+            sending = 1'b1;
+            send_closes = stim[op_index + 1][68];
+            send_figure = stim[op_index + 1][69];
+          end else begin
+            dsp_valid <= 1'b0;
+            sending = 1'b0;
+          end
           // the model restarts here: grids closed before the reset are lost
           closed_grids = int'(op_data[47:32]);
           current_grid = closed_grids;
@@ -426,6 +508,16 @@ module kilifi_pfe_tb;
         OP_WAIT_BEATS: begin
           wait_count = 0;
           advance = (current_grid >= closed_grids || grid_beats >= int'(op_data[31:0]));
+        end
+        OP_FLOOD: begin
+          sending = 1'b1;
+          send_closes = 1'b0;
+          send_figure = 1'b0;
+          dsp_data <= op_data;
+          dsp_valid <= 1'b1;
+          flood_held = 0;
+          wait_count = 0;
+          wait_limit = FLOOD_LIMIT;
         end
         OP_FINISH: begin
           finished = 1'b1;

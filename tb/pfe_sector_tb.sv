@@ -10,8 +10,13 @@ module pfe_sector_tb;
   // rst_n passes a port register, so registered outputs answer the reset at its third edge
   localparam int RESET_ACTS = 3;
   localparam real SCATTER_INTERVAL_LIMIT = 2.0;
+  // A point takes 16/C cycles of compute, and C is at least 2.
+  localparam real POINT_CYCLES_LIMIT = 8.0;
   // beats that may still arrive after out_ready falls
   localparam int READY_SLACK_BEATS = 4;
+  // A beat leaves a register loaded while the sender's copy of out_ready, at most two cycles
+  // late, was high, so out_ready was high at one of the three edges before the beat.
+  localparam int READY_WINDOW = 3;
   // cycles from a word's transfer until idle must have been seen low
   localparam int IDLE_RESPONSE_CYCLES = 8;
 
@@ -24,6 +29,7 @@ module pfe_sector_tb;
   localparam logic [3:0] OP_MARK = 4'h6;
   localparam logic [3:0] OP_WAIT_BEATS = 4'h7;
   localparam logic [3:0] OP_CHECK_IDLE = 4'h8;
+  localparam logic [3:0] OP_RATE = 4'hA;
   localparam logic [3:0] OP_FINISH = 4'hF;
 
   localparam int READY_ALWAYS = 0;
@@ -105,6 +111,14 @@ module pfe_sector_tb;
   int           expect_end;
   longint       idle_low_due;
   int           beats_after_ready_low;
+  logic [READY_WINDOW-1:0] ready_history;
+
+  // Encode rate over a run of cells with equal pillars
+  logic         rate_armed [GRID_LIMIT];
+  int           rate_first [GRID_LIMIT];
+  int           rate_last [GRID_LIMIT];
+  int           rate_points [GRID_LIMIT];
+  longint       rate_start;
 
   // Scatter rate
   logic         counting;
@@ -156,6 +170,17 @@ module pfe_sector_tb;
     end
     if (beat[127:0] != expected) begin
       fail($sformatf("grid %0d cell %0d: features %h, expected %h", current_grid, cell_index, beat[127:0], expected));
+    end
+    if (rate_armed[current_grid] && cell_index == rate_first[current_grid]) rate_start = cycle;
+    if (rate_armed[current_grid] && cell_index == rate_last[current_grid]) begin
+      real point_cycles;
+      point_cycles = real'(cycle - rate_start)
+                     / real'((rate_last[current_grid] - rate_first[current_grid]) * rate_points[current_grid]);
+      $display("FIGURE point_cycles %0.2f", point_cycles);
+      if (point_cycles > POINT_CYCLES_LIMIT) begin
+        fail($sformatf("cells %0d to %0d took %0.2f cycles a point, limit 8", rate_first[current_grid],
+                       rate_last[current_grid], point_cycles));
+      end
     end
     grid_beats++;
     if (grid_beats == GRID_BEATS) begin
@@ -224,7 +249,12 @@ module pfe_sector_tb;
     for (int g = 0; g < GRID_LIMIT; g++) begin
       close_cycle[g] = 0;
       grid_figure[g] = 1'b0;
+      rate_armed[g] = 1'b0;
+      rate_first[g] = 0;
+      rate_last[g] = 0;
+      rate_points[g] = 1;
     end
+    rate_start = 0;
     closed_grids = 0;
     current_grid = 0;
     if (grid_count > 0) open_grid(0);
@@ -234,6 +264,7 @@ module pfe_sector_tb;
     cycles_since_release = 0;
     idle_low_due = 0;
     beats_after_ready_low = 0;
+    ready_history = '1;
     counting = 1'b0;
     detections = 0;
     first_detection_cycle = 0;
@@ -347,12 +378,15 @@ module pfe_sector_tb;
         beats_after_ready_low++;
         if (beats_after_ready_low > READY_SLACK_BEATS) fail("beat sent long after out_ready fell");
       end
+      if (out_valid && ready_history == '0) fail("beat sent with out_ready low at the three edges before it");
       if (out_valid && idle) fail("idle high while a beat leaves");
       if (current_grid < closed_grids && cycle >= close_cycle[current_grid] + IDLE_RESPONSE_CYCLES && idle) begin
         fail($sformatf("idle high while grid %0d is under way", current_grid));
       end
       if (out_valid) check_beat(out_data);
     end
+
+    ready_history = {ready_history[READY_WINDOW-2:0], out_ready};
 
     // Sequencer
     in_valid <= 1'b0;
@@ -457,6 +491,16 @@ module pfe_sector_tb;
         OP_WAIT_BEATS: begin
           wait_count = 0;
           advance = (current_grid >= closed_grids || grid_beats >= int'(op_data[31:0]));
+        end
+        OP_RATE: begin
+          // applies to the next grid to close
+          if (closed_grids < GRID_LIMIT) begin
+            rate_armed[closed_grids] = 1'b1;
+            rate_first[closed_grids] = int'(op_data[11:0]);
+            rate_last[closed_grids] = int'(op_data[27:16]);
+            rate_points[closed_grids] = int'(op_data[35:32]);
+          end
+          advance = 1'b1;
         end
         OP_CHECK_IDLE: begin
           if (!idle) fail("idle low with no work in flight");

@@ -25,11 +25,14 @@ OP_READY = 0x05
 OP_MARK = 0x06
 OP_WAIT_BEATS = 0x07
 OP_CHECK_IDLE = 0x08
+OP_FLOOD = 0x09
+OP_RATE = 0x0A
 OP_FINISH = 0x0F
 
 FLAG_CLOSES = 0x10
 FLAG_FIGURE = 0x20
 FLAG_HOLD = 0x10
+FLAG_KEEP = 0x20
 
 READY_ALWAYS = 0
 READY_PATTERN = 1
@@ -130,9 +133,15 @@ class TopCase(Case):
         for word in words:
             self.send(word)
 
-    def reset(self, cycles=8, hold=False):
-        self.op(OP_RESET | (FLAG_HOLD if hold else 0), cycles | (len(self.grids) << 32), cycles + 400)
+    def reset(self, cycles=8, hold=False, keep=False):
+        flags = (FLAG_HOLD if hold else 0) | (FLAG_KEEP if keep else 0)
+        self.op(OP_RESET | flags, cycles | (len(self.grids) << 32), cycles + 400)
         self.model.reset()
+
+    def flood(self, word):
+        # The bench offers the word again after each transfer until dsp_ready has held it off,
+        # so the model is not told how many copies went in. Only a reset may follow.
+        self.op(OP_FLOOD, word, 4000)
 
 
 class SectorCase(Case):
@@ -161,6 +170,10 @@ class SectorCase(Case):
 
     def check_idle(self):
         self.op(OP_CHECK_IDLE)
+
+    def rate(self, first, last, points):
+        # the next grid's beats from cell first to cell last must come at the compute rate
+        self.op(OP_RATE, first | (last << 16) | (points << 32))
 
     def reset(self, cycles=8, hold=False):
         self.op(OP_RESET | (FLAG_HOLD if hold else 0), cycles | (len(self.grids) << 32), cycles + 400)
@@ -291,8 +304,10 @@ def top_frames(rng):
             case.send(random_detection(rng, s, cell))
     case.end()
 
-    # END, END
+    # END, END, with a long NPU stall late in the first grid
     case.end()
+    case.wait_beats(15000)
+    case.ready(READY_LOW, 2000)
     case.wait_grids(2 * GRID_OUT_LIMIT)
 
     # empty frame, so the first points reach age 3 and leave
@@ -400,6 +415,25 @@ def top_reset(rng):
             case.send(random_detection(rng, s, cell))
     case.end()
     case.wait_grids()
+
+    # reset while the DSP is held off with dsp_valid high, and the held beat taken first after it
+    case.start(rng.randint(-5000, 5000), random_pose(rng))
+    for s in range(m.SECTORS):
+        for cell in rng.sample(range(m.CELLS), 10):
+            case.send(random_detection(rng, s, cell))
+    case.end()
+    case.wait_beats(200)
+    case.ready(READY_LOW, 5000)
+    case.flood(config[0])
+    case.reset(keep=True)
+    case.configure(config)
+    case.ready(READY_ALWAYS)
+    case.start(rng.randint(-5000, 5000), random_pose(rng))
+    for s in range(m.SECTORS):
+        for cell in rng.sample(range(m.CELLS), 10):
+            case.send(random_detection(rng, s, cell))
+    case.end()
+    case.wait_grids()
     case.finish()
     return case
 
@@ -420,6 +454,42 @@ def top_merge(rng):
     return case
 
 
+def top_aging(rng):
+    case = TopCase("aging")
+    case.configure(random_configuration(rng))
+
+    # In every sector, three cells take 3, 4 and 10 detections a frame, so full pillars lose
+    # their oldest points. A block of 250 adjacent cells fills the other pillars in the first
+    # frame, ages out together, and 253 new cells must then find every pillar free again.
+    busy = []
+    block = []
+    fresh = []
+    for s in range(m.SECTORS):
+        cells = rng.sample(range(m.CELLS), m.CELLS)
+        first = 8 * rng.randrange(m.CELLS // 8 - 32)
+        block.append(list(range(first, first + 250)))
+        others = [cell for cell in cells if cell not in block[s]]
+        busy.append({others[0]: 3, others[1]: 4, others[2]: 10})
+        fresh.append(others[3:256])
+
+    for frame in range(5):
+        case.start(rng.randint(-5000, 5000), random_pose(rng))
+        detections = []
+        for s in range(m.SECTORS):
+            detections += [random_detection(rng, s, cell) for cell, count in busy[s].items() for _ in range(count)]
+            if frame == 0:
+                detections += [random_detection(rng, s, cell) for cell in block[s]]
+            if frame == 4:
+                detections += [random_detection(rng, s, cell) for cell in fresh[s]]
+        rng.shuffle(detections)
+        for word in detections:
+            case.send(word)
+        case.end()
+        case.wait_grids()
+    case.finish()
+    return case
+
+
 # Partition runs
 
 def sector_rate(rng, name, same_cell):
@@ -434,6 +504,9 @@ def sector_rate(rng, name, same_cell):
         for _ in range(rng.randint(1, 8)):
             case.send(random_detection(rng, 0, cell))
     case.end()
+
+    # the sector takes nothing during the encode, so the measured stream starts after the grid
+    case.wait_grids()
     case.start(random_pose(rng))
 
     stream = []
@@ -525,12 +598,36 @@ def sector_reuse(rng):
     return case
 
 
+def sector_pillars(rng):
+    case = SectorCase("pillars")
+    config = random_configuration(rng)
+
+    # Runs of adjacent cells with equal pillars, each from a clean start. The compute rate
+    # bounds a point, not a cell, so the run of one-point pillars is checked for content only.
+    for first, count, points in [(0, 256, 1), (3840, 256, 3), (1000, 128, 8)]:
+        case.configure(config)
+        case.start(random_pose(rng))
+        detections = [random_detection(rng, 0, cell) for cell in range(first, first + count) for _ in range(points)]
+        rng.shuffle(detections)
+        for word in detections:
+            case.send(word)
+        if points > 1:
+            case.rate(first, first + count - 1, points)
+        case.end()
+        case.wait_grids()
+        case.reset()
+    case.finish()
+    return case
+
+
 def sector_stalls(rng):
     case = SectorCase("stalls")
     case.configure(random_configuration(rng))
     case.start(random_pose(rng))
+    # pillars of one to eight points, so results and later points of a cell meet in every phase
     for cell in rng.sample(range(m.CELLS), 200):
-        case.send(random_detection(rng, 0, cell))
+        for _ in range(rng.randint(1, 8)):
+            case.send(random_detection(rng, 0, cell))
     case.ready(READY_PATTERN)
     case.end()
     case.wait_grids(4 * GRID_OUT_LIMIT)
@@ -627,8 +724,8 @@ def sector_frames(rng):
     return case
 
 
-TOP_RUNS = ["workload", "packed_start", "packed_end", "burst", "frames", "gaps", "reset", "merge"]
-SECTOR_RUNS = ["same_word", "same_cell", "encode", "one_cell", "reuse", "stalls", "reset", "frames"]
+TOP_RUNS = ["workload", "packed_start", "packed_end", "burst", "frames", "gaps", "reset", "merge", "aging"]
+SECTOR_RUNS = ["same_word", "same_cell", "encode", "one_cell", "reuse", "stalls", "reset", "frames", "pillars"]
 
 
 def main():
@@ -646,6 +743,7 @@ def main():
         top_gaps(random.Random(106), frames=7),
         top_reset(random.Random(107)),
         top_merge(random.Random(108)),
+        top_aging(random.Random(109)),
     ]
     assert [case.name for case in top_cases] == TOP_RUNS
     for case in top_cases:
@@ -660,6 +758,7 @@ def main():
         sector_stalls(random.Random(206)),
         sector_reset(random.Random(207)),
         sector_frames(random.Random(208)),
+        sector_pillars(random.Random(209)),
     ]
     assert [case.name for case in sector_cases] == SECTOR_RUNS
     for case in sector_cases:

@@ -1,0 +1,47 @@
+#!/bin/sh
+# The project's own checks beside signoff. OUT sets the build folder.
+cd "$(dirname "$0")/.."
+OUT=${OUT:-build/tests}
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+# run NAME COMMAND...: the check must pass
+run() {
+  name=$1
+  shift
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see $OUT/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# reject NAME PATTERN COMMAND...: on a bad input the check must fail, for the reason in PATTERN
+reject() {
+  name=$1
+  pattern=$2
+  shift 2
+  if ! "$@" > "$OUT/$name.log" 2>&1 && grep -q "$pattern" "$OUT/$name.log"; then
+    echo "PASS  $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name (see $OUT/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+run model python3 tests/test_model.py
+run sram env OUT="$OUT/sram" tests/sram/run.sh
+run ingress env OUT="$OUT/ingress" tests/ingress/run.sh
+reject ingress_rejects_queued_word 'FAIL: 4 sectors over 10 cycles' \
+  env OUT="$OUT/ingress_queued" CASE=tests/cases/ingress/queued.hex tests/ingress/run.sh
+run fourstate env OUT="$OUT/fourstate" tests/fourstate/run.sh
+reject fourstate_rejects_missing_reset 'cycles with an unknown control output' \
+  env OUT="$OUT/fourstate_no_reset" CASE=tests/cases/fourstate/no_reset.hex tests/fourstate/run.sh
+
+grep -h "^ingress_cycles" "$OUT/ingress.log" 2>/dev/null
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
