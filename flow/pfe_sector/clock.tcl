@@ -60,7 +60,17 @@ if {![info exists ::sector_sram_clocks]} {
     read_sdc $::env(SECTOR_SDC_FILE)
     read_sdc $::env(SCAN_SDC_FILE)
     estimate_parasitics -placement
+
+    # Function paths and scan links are repaired in two passes with their own hold margins. A
+    # chain link joins neighbouring flops on one leaf and never meets the spine, and most links
+    # have 10 to 20 ps of hold slack unaided, so the function margin would buffer nearly every SI
+    # pin. The SI checks are set aside for the first pass only. OpenSTA keeps them whatever
+    # scan_en holds.
+    set scan_flops [get_lib_cells */SDFH*]
+    set_disable_timing -from CLK -to SI $scan_flops
     repair_timing_helper
+    unset_disable_timing -from CLK -to SI $scan_flops
+    repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -verbose
     detailed_placement
     check_placement -verbose
 }

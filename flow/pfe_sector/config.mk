@@ -61,6 +61,7 @@ export MAX_ROUTING_LAYER = M5
 # placement: chains are stitched by location after global placement
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch_chains.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 
 # clock tree: SRAM clock pins join the register tree, and timing is repaired against
 # budgets measured on the built tree
@@ -68,4 +69,9 @@ export PRE_CTS_TCL = $(SECTOR_FLOW)/clock.tcl
 export POST_CTS_TCL = $(SECTOR_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+export SHIFT_HOLD_SLACK_MARGIN = 5
+
+# global route: repair runs in our own hook, with function and shift apart
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/route.tcl
 
