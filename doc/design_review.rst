@@ -16,7 +16,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - The kit's fakeram models OR each write into the old word and start unknown. The initializer's zero write leaves X, aging cannot clear a mask bit, and a freed pillar reused by another cell reads the OR of both.
      - high
      - Own macro models with plain overwrite, used in every simulation and named as the macros' models in sign-off. Staging registers hold read data, since it is valid only in the cycle after a read.
-     - Wrapper tests (A, B, 0 at one address). Partition bench run of six frames that free and reuse pillars. Top bench ``frames`` run.
+     - SRAM wrapper test (A, B, 0 at one address). Partition bench ``reuse`` run. Top bench ``frames`` and ``aging`` runs. Four-state check after reset.
    * - R2
      - Ready is registered on both sides of the boundary. Four back-to-back detections to one sector overwrite one another in the port register, and a grid beat is lost when ``npu_ready`` drops while one sector streams.
      - high
@@ -31,7 +31,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A cell with three detections per frame fills its eight slots by frame 2, and every later point is dropped.
      - medium
      - A new point for a full pillar replaces the oldest slot, the lowest-numbered on ties.
-     - Partition bench run with one cell at 3, 4 and 10 detections per frame for eight frames.
+     - Partition bench ``one_cell`` run (3, 4 and 10 detections per frame for eight frames). Top bench ``aging`` run.
    * - R5
      - A lost END leaves frame 5's points with age 0 at encode 9, so they are encoded as current.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A boundary crossing at FF misses hold by 4 to 19 ps on about 840 bits, hidden by the 470 ps budgets until flat timing.
      - high
      - Skew target of 15 ps, and minimum port delays on each side that assume the other side's clock 40 ps late at FF. Port registers are not SLVT.
-     - Flat hold at FF with extracted parasitics, worst boundary slack per partition and direction (own script, not yet run).
+     - Flat hold at FF with extracted parasitics, worst boundary slack per partition and direction (own script, not yet written or run).
    * - R8
      - A partition ends its last detection as END is sent. Its ``idle`` register is already 1 while END is in the spine's port-side register. The spine has seen ``idle`` low after sending END, the tap closes as END reaches the partition's port register, and END waits for the next packet.
      - high

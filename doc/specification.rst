@@ -66,6 +66,18 @@ C sets how many of the 16 channels are computed each cycle, so a point takes 16/
 
 C cannot be 1. Take the worst frame for the grid-out bound, in which all 256 full pillars of every sector sit at the end of the cell order. The 15,360 zero beats of the other cells leave through the one NPU port first, and only then can the compute of the full cells be sent. That is about 15,360 + 2,048 x 16 = 48,100 cycles at C = 1, over the 40,000-cycle limit, and about 31,700 at C = 2. C is therefore 2, 3 or 4, and it is set at the first synthesis to bring the partition nearest 24,000 cells.
 
+The first synthesis gave these counts, so C is 2:
+
+===  ===========  ============
+C    cells        cell area
+===  ===========  ============
+2    32,422       4,100 um2
+3    35,854       4,520 um2
+4    39,715       4,990 um2
+===  ===========  ============
+
+All three are above the 24,000-cell estimate. The storage of the port FIFOs, the staging registers and the configuration take most of the difference.
+
 Memories
 --------
 
@@ -120,7 +132,7 @@ Matching the clock trees alone does not hold at FF, because wire and cell delays
 
 The scatter's SRAM-to-SRAM loop is the tightest structural path. From 940 ps we take 30 ps of uncertainty, 240 ps of SRAM clock-to-output (218 ps derated by 10%) and 55 ps of SRAM setup, which leaves about 615 ps for the lane select, the merge mux and the address mux. The pillar-table read that follows a map read is one such path.
 
-The ingress path from the capture register at the DSP pins to a partition's input port register is at most 10 cycles when nothing contends. The wake-up of the partition's tap overlaps the Doppler stages and adds no cycle.
+The ingress path from the capture register at the DSP pins to a partition's input port register is at most 10 cycles when nothing contends. It takes the parser, four Doppler stages, the station FIFO and the port-side register, 8 cycles to the south pair, and one relay stage more to the north pair (9 cycles). The wake-up of the partition's tap takes 2 cycles and overlaps the Doppler stages.
 
 Floorplan
 ---------
@@ -143,14 +155,14 @@ The partition is drawn as the east instance, with the spine to its west. Every p
 
 Banks stand in facing pairs (MY then R0) that share a pin channel of about 10 um. The channel opens onto the central band, where the encode datapath sits at the centroid of the eight banks, and holds the hold buffers of the banks' inputs. The map macros face each other across a street that holds the scatter, beside the pillar table. The port band on the spine edge holds the port registers, the configuration registers and the FIFOs.
 
-The macros add up to 8,778 um2 (2 x 16.72 x 84, 8 x 16.72 x 42 and 8.36 x 42). Partition utilization is the area of standard cells and macros over the core area, measured at the floorplan with the scan netlist. It starts at 53%. With about 3,100 um2 of cells the core is about 22,400 um2, near 160 x 140 um. The outline is computed by the floorplan script from the synthesized area, and at RTL freeze it is fixed.
+The macros add up to 8,778 um2 (2 x 16.72 x 84, 8 x 16.72 x 42 and 8.36 x 42). Partition utilization is the area of standard cells and macros over the core area, measured at the floorplan with the scan netlist. It starts at 53%. With about 3,100 um2 of cells the core is about 22,400 um2, near 160 x 140 um. The outline is computed by the floorplan script from the synthesized area, and at RTL freeze it is fixed. With 4,471 um2 of cells in the scan netlist the core is 178.416 x 140.130 um (die 180.576 x 142.290 um). The height is set by the macro column at the east end (map pair, pillar table and a 14 um gap between them), and the width by the area.
 
 The partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are on M6. Macros get M5 straps across their M4 supply pins.
 
 Top
 ~~~
 
-The top places ``u_sector_1`` (NE) and ``u_sector_0`` (SE) east of the spine, and ``u_sector_2`` (NW) and ``u_sector_3`` (SW) west of it, mirrored. Each partition's port edge abuts the spine. The spine is about 30 um wide, with the ingress logic at its south end, the taps and stations at mid-height of each partition edge, and the egress merge at its north end. The only other space is plain routing channels of at most 10 um, between the north and south pairs and along the south edge for the scan pins. The die is then about 2 x 160 + 30 = 350 um wide and 2 x 140 + 10 = 290 um tall. DSP pins are on the south edge and NPU pins on the north edge. The top routes signals on M1 to M7, has its grid on M8 and M9, and joins each partition's M6 pins from M7.
+The top places ``u_sector_1`` (NE) and ``u_sector_0`` (SE) east of the spine, and ``u_sector_2`` (NW) and ``u_sector_3`` (SW) west of it, mirrored. Each partition's port edge abuts the spine. The spine is about 30 um wide, with the ingress logic at its south end, the taps and stations at mid-height of each partition edge, and the egress merge at its north end. The only other space is plain routing channels of at most 10 um, between the north and south pairs and along the south edge for the scan pins. The die is then about 2 x 160 + 30 = 350 um wide and 2 x 140 + 10 = 290 um tall in the plan. With the partition outline above and a spine of 35 um, it is 398.304 x 303.210 um. The spine width follows from area, since 5,792 um2 of top cells over 301 um of spine at 55% need 35 um, while the 418 signals that cross mid-spine need only 13 um of tracks. DSP pins are on the south edge and NPU pins on the north edge. The top routes signals on M1 to M7, has its grid on M8 and M9, and joins each partition's M6 pins from M7.
 
 Power
 -----
@@ -175,6 +187,11 @@ SLVT share                                              28%                 own 
 static IR drop                                          1% partition, 2% top  ``signoff``
 timing                                                  SS with OCV, hold also at FF, every mode  ``signoff`` and own flat timing
 ======================================================  ==================  ==============================================
+
+RTL freeze
+----------
+
+RTL freeze is not declared yet. The outline joins the limits at freeze.
 
 Change readiness
 ----------------

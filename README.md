@@ -1,0 +1,67 @@
+# Kilifi-PFE
+
+Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros.
+
+![Placed top level: four partitions around the spine](runs/kilifi_pfe-place.png)
+
+The design is not signed off. Both levels are placed on their designed floorplans and the testbenches pass at both levels. Clock tree, routing and the full sign-off are the next work (see "Open" below).
+
+## Targets
+
+Figures come from the runs named, on commit `9d624c6` unless the run says otherwise. Figures that rest on the typical-only fakeram views are estimates.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, setup at SS with OCV, partition | 940 ps, WNS >= 0 | +67.3 ps at placement | runs/pfe_sector-01-placement.rst |
+| clock, setup at SS, top | 940 ps, WNS >= 0 | +23.7 ps at placement, against the partition's placement-stage view (estimate) | runs/kilifi_pfe-01-placement.rst |
+| hold at FF, both levels | >= 0 | open (repaired after the clock tree) | |
+| full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench, `signoff --only bench` |
+| scatter rate, back-to-back same-word and same-cell hits | 2 cycles a point | 2.00 | partition bench, `same_word`, `same_cell` |
+| same-word map merge | 1 cycle, no stall | merged in the pipeline, rate held at 2.00 | partition bench |
+| ingress capture to partition port register | 10 cycles | 8 (SE, SW), 9 (NE, NW) | `tests/ingress` probe |
+| encode of a full partition at C = 2 | about 16,400 cycles | 16,446 | partition bench, `encode` |
+| partition starting utilization | 53% | 53.0% at the floorplan | `make floorplan-check` |
+| input and output delay | 380 ps, 420 ps | in the SDC, early sign-off passes | `make early-top` |
+| SLVT share | 28% | 14.6% of the partition's cells at placement; top and flat open | `make timing-sector` |
+| idle standard-cell power | 15% of full load | open | |
+| static IR drop | 1% partition, 2% top | open | |
+| partition cells | 24,000 planned | 32,422 at synthesis (C = 2) | `make cell-count-sector` |
+| top cells | 16,000 planned | 39,595 at synthesis | `make synth-top` |
+| scan chains | 16 per partition, 8 at the top | 16 of 311 to 312 flops, 8 of 1,007 to 1,008 | `make floorplan-check`, top floorplan log |
+| testbench mutants | 26 of 30, 14 of 20 control | partition 27/30, 19/20; top 30/30, 19/20 | `signoff --only mutants` |
+| coverage | 90% lines and branches | 100% at both levels | `signoff --only coverage` |
+
+C (matrix channels per cycle) is 2. Synthesis gave 32,422 cells at C = 2, 35,854 at C = 3 and 39,715 at C = 4, so C = 2 is the nearest to the planned 24,000. C = 1 is ruled out by the grid-out bound (see the specification).
+
+## Open
+
+- Clock trees, routing, GDS and hand-off views of both levels, and the full `signoff run` at each level.
+- Flat timing across the levels with extracted parasitics, the scan shift simulation through every chain, idle power and the flat SLVT share.
+- Both levels are larger than planned: the partition by a third and the top by a factor of 2.5, mostly in FIFO storage. The outline follows from 53% utilization of the actual cells, so the die is 398 x 303 um rather than the planned 350 x 290 um.
+- RTL freeze is not declared.
+
+## Using it
+
+The project needs the machine's tools: `signoff` (the project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: own checks, function sign-off at both levels, partition and top flow through placement, placed, floorplan and early checks (`.ci/run` calls it) |
+| `make` | partition synthesis, floorplan and placement with its checks |
+| `make place-top`, `make early-top` | the top through placement against the partition's placement-stage view |
+| `make -f tests/tests.mk own-tests` | model, SRAM wrapper, ingress probe and four-state checks |
+| `signoff run signoff/pfe_sector.toml --only design,bench` | the partition testbench (likewise `signoff/kilifi_pfe.toml`) |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, design review |
+| `rtl/` | SystemVerilog: `common/` primitives and wrappers, `sram/` macro wrappers, `sector/` the partition, `top/` the spine |
+| `sim/models/` | the project's simulation models of the three fakeram macros (plain overwrite) |
+| `model/` | Python reference model |
+| `tb/`, `tests/` | testbenches, generated test cases and the project's own checks |
+| `constraints/` | SDC by level and mode |
+| `flow/` | flow settings and Tcl by level, shared procedures in `flow/lib/` |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table, run records and layout pictures |
