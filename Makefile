@@ -53,6 +53,15 @@ views-sector: final-sector
 	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  do-generate_abstract
 
+# layout picture of the routed partition
+PYTHON_EXE ?= /opt/eda/bin/python3
+SECTOR_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef)
+.PHONY: picture-sector
+picture-sector: final-sector
+	$(PYTHON_EXE) flow/pfe_sector/picture.py $(SECTOR_RESULTS)/6_final.def runs/pfe_sector-layout.png $(SECTOR_LEFS)
+
 # timing of the placed partition at each corner
 .PHONY: timing-sector
 timing-sector: place-sector
@@ -113,5 +122,21 @@ placed-check-detects: place-sector
 	! PLACED_ODB=build/flow/placed_detects/bad.odb $(PLACED_CHECK) > build/flow/placed_detects/check.log
 	grep '^FAIL  macros .* overlap' build/flow/placed_detects/check.log
 	grep '^FAIL  .* supply pins unconnected' build/flow/placed_detects/check.log
+
+# SLVT share of the placed partition, the placed top and both flat
+VT_BUILD := build/flow/vt
+TOP_PLACED := build/flow/kilifi_pfe/results/asap7/kilifi_pfe/base/3_place.odb
+.PHONY: vt-share vt-share-detects
+vt-share: place-sector place-top
+	mkdir -p $(VT_BUILD)
+	NETLIST_ODB=$(SECTOR_RESULTS)/3_place.odb NETLIST_OUT=$(VT_BUILD)/pfe_sector.v \
+	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/sector.log
+	NETLIST_ODB=$(TOP_PLACED) NETLIST_OUT=$(VT_BUILD)/kilifi_pfe.v \
+	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/top.log
+	python3 scripts/vt_share.py --partition $(VT_BUILD)/pfe_sector.v --top $(VT_BUILD)/kilifi_pfe.v
+
+# The check must reject a netlist in which three of five cells are SLVT.
+vt-share-detects:
+	! python3 scripts/vt_share.py --partition tests/cases/vt/slvt_heavy.v
 
 include flow/kilifi_pfe/top.mk

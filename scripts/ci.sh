@@ -47,6 +47,8 @@ step floorplan_sector make floorplan-check
 step floorplan_check_detects make floorplan-check-detects
 step early_sector make early-sector
 step early_top make early-top
+step vt_share make vt-share
+step vt_share_detects make vt-share-detects
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

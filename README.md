@@ -22,7 +22,7 @@ Figures come from the runs named, on commit `9d624c6` unless the run says otherw
 | encode of a full partition at C = 2 | about 16,400 cycles | 16,446 | partition bench, `encode` |
 | partition starting utilization | 53% | 53.0% at the floorplan | `make floorplan-check` |
 | input and output delay | 380 ps, 420 ps | in the SDC, early sign-off passes | `make early-top` |
-| SLVT share | 28% | 14.6% of the partition's cells at placement; top and flat open | `make timing-sector` |
+| SLVT share | 28% | 14.4% partition, 5.8% top, 12.4% flat (161,779 cells), at placement | `make vt-share` |
 | idle standard-cell power | 15% of full load | open | |
 | static IR drop | 1% partition, 2% top | open | |
 | partition cells | 24,000 planned | 32,422 at synthesis (C = 2) | `make cell-count-sector` |
