@@ -12,7 +12,7 @@ Figures come from the runs named, on commit `9d624c6` unless the run says otherw
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, setup at SS with OCV, partition | 940 ps, WNS >= 0 | +67.3 ps at placement | runs/pfe_sector-01-placement.rst |
+| clock, setup at SS with OCV, partition | 940 ps, WNS >= 0 | +67.3 ps at placement | runs/pfe_sector-00-placement.rst |
 | clock, setup at SS, top | 940 ps, WNS >= 0 | +23.7 ps at placement, against the partition's placement-stage view (estimate) | runs/kilifi_pfe-01-placement.rst |
 | hold at FF, both levels | >= 0 | open (repaired after the clock tree) | |
 | full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench, `signoff --only bench` |
