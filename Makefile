@@ -140,3 +140,4 @@ vt-share-detects:
 	! python3 scripts/vt_share.py --partition tests/cases/vt/slvt_heavy.v
 
 include flow/kilifi_pfe/top.mk
+include tests/scan/scan.mk

@@ -48,6 +48,9 @@ step floorplan_check_detects make floorplan-check-detects
 step early_sector make early-sector
 step early_top make early-top
 step vt_share make vt-share
+step scan_sector make scan-sector
+step scan_sector_detects make scan-sector-detects
+step scan_top make scan-top
 step vt_share_detects make vt-share-detects
 
 echo "$passed passed, $failed failed"
