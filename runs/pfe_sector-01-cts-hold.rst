@@ -51,27 +51,26 @@ paths are repaired first with the SI checks disabled on the scan flop cells, at 
 
 .. code-block:: text
 
-   [INFO RSZ-0046] Found 611 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 1074 hold buffers.
-   [INFO RSZ-0046] Found 170 endpoints with hold violations.
-   [INFO RSZ-0032] Inserted 210 hold buffers.
+   [INFO RSZ-0046] Found 589 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1108 hold buffers.
+   [INFO RSZ-0046] Found 199 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 237 hold buffers.
 
-These lines come from the final tree, which also gives each SRAM its own clock buffer (see the
-routing record). With the two passes alone, on the first tree, the counts were 1,396 and 216.
+These lines come from the final tree, which also gives each SRAM its own clock buffer and holds
+leaf clusters to 20 um (see the routing record). With the two passes alone, on the first tree,
+the counts were 1,396 and 216.
 
 =========================  ===========  ==========
 after the tree             first tree   two passes
 =========================  ===========  ==========
-hold buffers               5,649        1,284
-worst setup (SS), ps       +19.0        +17.4
-worst hold (FF), ps        +16.4        +4.9
-mean clock arrival SS, ps  279          279
+hold buffers               5,649        1,345
+mean clock arrival SS, ps  279          278
 mean clock arrival FF, ps  166          166
-SLVT share of cells        n/a          14.0%
 =========================  ===========  ==========
 
-The tree has 316 buffers (BUFx24) and five levels. The mean arrival at the registers is the
-partition's clock latency, 279 ps at SS and 166 ps at FF with placement parasitics. Figures on
-the routed partition are in the later records.
+With two passes on the first tree the flow saw +19.0 ps of setup at SS and +5.0 ps of hold at FF,
+the shift margin. The final tree has 299 buffers (BUFx24) in four or five levels. The mean arrival
+at the registers, the partition's clock latency, is 278 ps at SS and 166 ps at FF with placement
+parasitics. Figures on the routed partition are in the sign-off record.
 
 Reproduce with ``make cts-sector``.

@@ -46,3 +46,24 @@ model = ["sim/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["sim/models/fakeram7_256x32.v"]
+
+# Scan flops are swapped in at the floorplan and stitched after placement, through ports that
+# the RTL declares and ties off.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow, after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate, since its clock is stopped at the spine tap, so test_mode has no load here and stays on the port for the common scan interface"
+
+[[allow]]
+what = "constant_output"
+names = ["out_data[7]", "out_data[15]", "out_data[23]", "out_data[31]", "out_data[39]", "out_data[47]", "out_data[55]", "out_data[63]", "out_data[71]", "out_data[79]", "out_data[87]", "out_data[95]", "out_data[103]", "out_data[111]", "out_data[119]", "out_data[127]"]
+reason = "bit 7 of every feature byte is 0, since ReLU and INT8 saturation leave each feature in 0 to 127"
+
+[power]
+workload = "test=encode"

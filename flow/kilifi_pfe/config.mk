@@ -2,15 +2,24 @@
 PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_SCRIPTS := $(PROJECT_ROOT)/flow/kilifi_pfe
 FLOW_LIB := $(PROJECT_ROOT)/flow/lib
-SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_views/results/asap7/pfe_sector/base
 
 export DESIGN_NAME = kilifi_pfe
 export DESIGN_NICKNAME = kilifi_pfe
 export PLATFORM = asap7
-export WORK_HOME = $(PROJECT_ROOT)/build/flow/kilifi_pfe
 export SKIP_REPORT_METRICS = 1
 
-# The partitions are hard macros, from the views of the placed partition.
+# The partitions are hard macros. SECTOR_STAGE = place takes the views of the placed partition,
+# which CI places against, and final the hand-off views of the routed one, in a work area of
+# their own.
+SECTOR_STAGE ?= place
+ifeq ($(SECTOR_STAGE),final)
+SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_final_views/results/asap7/pfe_sector/base
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/kilifi_pfe_final
+export ADDITIONAL_GDS = $(SECTOR_VIEWS)/6_final.gds
+else
+SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_views/results/asap7/pfe_sector/base
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/kilifi_pfe
+endif
 export ADDITIONAL_LEFS = $(SECTOR_VIEWS)/pfe_sector.lef
 export ADDITIONAL_LIBS = $(SECTOR_VIEWS)/pfe_sector_slow.lib
 
@@ -67,7 +76,13 @@ export PLACE_DENSITY = 0.65
 # clock tree: timing is repaired against budgets measured on the built tree. The flow unsets
 # SDC_FILE by then, so clock.tcl reads the constraints under a name of its own.
 export POST_CTS_TCL = $(TOP_SCRIPTS)/clock.tcl
+export SECTOR_SLOW_LIB = $(SECTOR_VIEWS)/pfe_sector_slow.lib
 export TOP_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+export SHIFT_HOLD_SLACK_MARGIN = 5
+
+# routing: hold is settled after the tree, and the flow's repair at global route would put the
+# function margin back on every scan link, so it is skipped
+export SKIP_INCREMENTAL_REPAIR = 1
 

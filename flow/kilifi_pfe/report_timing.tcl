@@ -1,7 +1,18 @@
-# Timing of the placed top at each corner, with placement parasitics and the partition views
+# Timing of one stage of the top at each corner, against the partition views
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place"}]
+load_design $stage.odb $stage.sdc
+
+# The routed top reads its extracted parasitics once for each corner.
+if {$stage eq "6_final"} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+    }
+} elseif {[string match 5_* $stage]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # worst and total slack at each corner; the timer keeps seconds
 foreach corner $::env(CORNERS) {
@@ -34,3 +45,14 @@ foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1
     }
 }
 puts "failing setup endpoints at slow: $counts"
+
+# clock tree, once it is built
+if {![string match {[123]_*} $stage]} {
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+    foreach sector {0 1 2 3} {
+        set pin [get_pins u_sector_$sector/clk]
+        puts [format "u_sector_%d/clk arrival %.1f ps (slow, late) %.1f ps (fast, early)" $sector \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+}

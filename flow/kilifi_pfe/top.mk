@@ -57,4 +57,40 @@ picture-top: place-top
 # sign-off on the placed top: constraints and taps
 .PHONY: early-top
 early-top: place-top
-	signoff run signoff/kilifi_pfe.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/so_early
+	signoff run signoff/kilifi_pfe.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/so_early \
+	  -D sector_views=build/flow/sector_views/results/asap7/pfe_sector/base
+
+# Top level against the hand-off views of the routed partition, to GDS with the partition's GDS
+# merged. It has a work area of its own, so the placement-stage build above stays for CI.
+TOP_FINAL_FLOW = $(TOP_FLOW) SECTOR_STAGE=final
+TOP_FINAL_BUILD := $(CURDIR)/build/flow/kilifi_pfe_final
+TOP_FINAL_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/base
+
+.PHONY: synth-top-final floorplan-top-final place-top-final cts-top-final route-top-final final-top
+synth-top-final: views-sector
+	$(TOP_FINAL_FLOW) synth
+
+floorplan-top-final: synth-top-final
+	$(TOP_FINAL_FLOW) floorplan
+
+place-top-final: floorplan-top-final
+	$(TOP_FINAL_FLOW) place
+
+cts-top-final: place-top-final
+	$(TOP_FINAL_FLOW) cts
+
+route-top-final: cts-top-final
+	$(TOP_FINAL_FLOW) route
+
+final-top: route-top-final
+	$(TOP_FINAL_FLOW) finish
+
+# timing of a stage of the final top at each corner, and a picture of its GDS
+TOP_FINAL_STAGE ?= 6_final
+.PHONY: timing-top-final picture-top-final
+timing-top-final:
+	$(TOP_FINAL_FLOW) run REPORT_STAGE=$(TOP_FINAL_STAGE) RUN_SCRIPT=$(CURDIR)/flow/kilifi_pfe/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=$(TOP_FINAL_STAGE)_timing
+
+picture-top-final: final-top
+	$(PYTHON_EXE) flow/kilifi_pfe/picture_gds.py $(TOP_FINAL_RESULTS)/6_final.gds runs/kilifi_pfe-layout.png

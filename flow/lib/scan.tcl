@@ -64,11 +64,13 @@ proc move_port_to_net {port net} {
     }
 }
 
-# Place a new buffer at the centre of the given instances, from the net in to a new net.
+# Place a new buffer at the centre of the given instances, from the net in to a new net. The
+# net takes a name of its own, since a netlist that names a cell and a wire alike is refused by
+# Yosys and loses the net's parasitics in OpenSTA.
 proc place_buffer {master_name name input_net members} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set output_net [odb::dbNet_create $block $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
     set x 0
     set y 0
     foreach member $members {

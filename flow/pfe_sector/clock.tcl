@@ -32,11 +32,14 @@ if {![info exists ::sector_sram_clocks]} {
         }
         if {$driver ne "" && $sinks > 0} {
             set box [$driver getBBox]
-            lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            lappend leaves [list $driver [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
 
-    # each SRAM clock pin joins the nearest leaf
+    # Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer, fed from the
+    # same parent net. On the leaf net itself, the wire to the macro's pin made the flops there
+    # up to 130 ps late at FF once routed, which broke their hold.
+    set index 0
     foreach pin $::sector_sram_clocks {
         set box [$pin getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -44,15 +47,25 @@ if {![info exists ::sector_sram_clocks]} {
         set nearest ""
         set best 0
         foreach leaf $leaves {
-            lassign $leaf net x y
+            lassign $leaf driver x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$nearest eq "" || $distance < $best} {
-                set nearest $net
+                set nearest $driver
                 set best $distance
             }
         }
-        $pin connect $nearest
+
+        set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_sram_$index]
+        set net [odb::dbNet_create $block clknet_sram_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        $buffer setLocation {*}[$nearest getLocation]
+        $buffer setPlacementStatus PLACED
+        incr index
     }
+    global_connect
     utl::info FLW 731 "Joined [llength $::sector_sram_clocks] SRAM clock pins to the register tree."
 
     # Port budgets count from the built tree, so the constraints are read again before repair.

@@ -68,10 +68,17 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_LIB)/connect_supplies.tcl
 export PRE_CTS_TCL = $(SECTOR_FLOW)/clock.tcl
 export POST_CTS_TCL = $(SECTOR_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Leaf clusters of up to 50 um, which the tree builder picked by itself, gave 97 ps of clock slew
+# at TT on the far flops once routed, against 60 ps allowed.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 export HOLD_SLACK_MARGIN = 20
 export SHIFT_HOLD_SLACK_MARGIN = 5
 
-# global route: repair runs in our own hook, with function and shift apart
+# global route: repair runs in our own hook. Extracted slews came out up to 6% over the
+# global-route estimate, so design rules are repaired with a margin.
 export SKIP_INCREMENTAL_REPAIR = 1
+export SLEW_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/route.tcl
 

@@ -1,0 +1,48 @@
+kilifi_pfe run 03: routing against the routed partition's views
+================================================================
+
+The balanced and repaired tree of run 02 went into global and detailed routing (``make route-top-final``, 4 threads). The flow's own timing repair at global route is skipped (``SKIP_INCREMENTAL_REPAIR = 1``), because it would repair hold again at the function margin on every scan link that the two passes after the tree left at 5 ps.
+
+Global route
+------------
+
+Signals route on M2 to M7. The grid keeps M8 and M9, and M1 carries only the rails. Global routing found no overflow on any layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              512809        103956           20.27%             0 /  0 /  0
+   M3              657538        224511           34.14%             0 /  0 /  0
+   M4              497573         21703            4.36%             0 /  0 /  0
+   M5              476176        111961           23.51%             0 /  0 /  0
+   M6              307223           520            0.17%             0 /  0 /  0
+   M7              307879         11922            3.87%             0 /  0 /  0
+   Total          2759198        474573           17.20%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 352701 um
+   [INFO GRT-0014] Routed nets: 44955
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO FLW-0009] Clock clk slack -46.057
+
+The spine is the only place with standard cells, so M2 and M3 carry most of the demand, and M6 and M7 are nearly free over the partitions. The worst slack with global-route parasitics is -46.1 ps. With no repair at this stage, it is left for detailed routing, which brought setup back by 20 to 45 ps on blocks of this kind. If the routed top still misses, the next step is a setup-only repair after global routing, with the hold checks held at the tree's result.
+
+Detailed route
+--------------
+
+Detailed routing was still in its first pass when the run was stopped for the deadline:
+
+.. code-block:: text
+
+   Completing 80% with 5170 violations.
+
+=============================  =================
+stage                          figure
+=============================  =================
+global route overflow          0
+global route wire length       352,701 um
+global route worst slack       -46.1 ps
+detailed route                 stopped in pass 0
+=============================  =================
+
+Pin access took about 4 minutes in each of global and detailed routing, and the first pass of detailed routing about 13 minutes on 4 threads.
+
+Not run: the rest of detailed routing, fill, the final report with extracted parasitics, the GDS merge with the partition GDS, the power grid check on the routed database, IR drop, and sign-off. The grid on M8 and M9 and its M6 to M7 joins to the partitions were built at the floorplan and have not been checked after routing.
