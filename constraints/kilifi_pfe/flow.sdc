@@ -5,3 +5,8 @@ source constraints/kilifi_pfe/top.sdc
 # paths get that many cycles here. Sign-off holds scan_en constant in every mode.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# test_mode is set before a test starts and held through it, so its paths into the clock gates'
+# test enables get the 10 ns test clock too. Sign-off holds it constant in every mode.
+set_multicycle_path -setup 10 -from [get_ports test_mode]
+set_multicycle_path -hold 9 -from [get_ports test_mode]

@@ -10,6 +10,14 @@ create_clock -name clk -period $top_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
+# Hold across the partition boundary. Either side's clock may be 40 ps off the other's at FF, as
+# the partition constraints also assume, so the checks at the partition pins and at the spine
+# registers that capture partition outputs carry 40 ps more hold uncertainty.
+set boundary_hold_uncertainty 50
+set boundary_receivers [get_cells -quiet {u_egress_*.capture_* u_station_*.partition_ready* u_tap_*.idle_copy*}]
+set_clock_uncertainty -hold $boundary_hold_uncertainty [get_pins u_sector_*/clk]
+set_clock_uncertainty -hold $boundary_hold_uncertainty [get_pins -of_objects $boundary_receivers -filter "is_register_clock"]
+
 # On-chip variation. The partition views have a corner each and time only the port registers,
 # since no SRAM path reaches a partition pin, so the common derate covers them too.
 source constraints/kilifi_pfe/derate.sdc
