@@ -6,3 +6,8 @@ pfe_sector-02,partition,grt,+3.5,0,-33.1,0,,,working tree,each SRAM on its own c
 pfe_sector-02,partition,signoff,+39.8,0,-17.7,0,0,4643,working tree,first routed database: netlist name clash and clock slew
 pfe_sector-03,partition,grt,+14.8,0,-8.7,0,,,working tree,rebuilt from global placement
 pfe_sector-03,partition,signoff,+12.8,0,-11.8,0,0,4631,working tree,SIGNOFF FAIL: hold at FF on 8 endpoints; scan_out buffers; IR 1.36%; rtl
+pfe_sector-00,partition,place,+67.3,0,-14.8,,,4471,50a4d00,first placement after the scan_en buffer tree and derate fixes
+kilifi_pfe-01,top,place,+23.7,0,-5.9,,,5783,cd4f9cc,against the partition's placement-stage view
+kilifi_pfe-02,top,cts,,,+5.0,,,,working tree,final partition views; placement parasitics; 2185+3043 hold buffers; stations within 10 ps of partition port registers at SS
+kilifi_pfe-03,top,grt,-46.1,,,0,,,working tree,M2 to M7; flow slack line; no repair at this stage
+kilifi_pfe-03,top,drt,,,,,448,,working tree,stopped at the start of pass 3 (6540/813/448 after passes 0 to 2)

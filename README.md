@@ -4,7 +4,7 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 ![Routed partition pfe_sector](runs/pfe_sector-layout.png)
 
-The design is not signed off. The partition is routed to GDS and its full sign-off ran (SIGNOFF FAIL, 23 checks passed, 5 failed, each in `signoff/pending`). The top is placed on its floorplan, and its clock tree and routing against the routed partition's views are under way (runs/kilifi_pfe-02-clock-tree.rst). Both levels' testbenches pass with mutants and coverage in CI.
+The design is not signed off. The partition is routed to GDS and its full sign-off ran (SIGNOFF FAIL, 23 checks passed, 5 failed, each in `signoff/pending`). The top is placed on its floorplan and has a balanced, hold-repaired clock tree against the routed partition's views (runs/kilifi_pfe-02-clock-tree.rst). Its global route has no overflow, and its detailed route was stopped at 448 violations (runs/kilifi_pfe-03-route.rst). Both levels' testbenches pass with mutants and coverage in CI.
 
 ## Targets
 
