@@ -4,17 +4,17 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 ![Routed partition pfe_sector](runs/pfe_sector-layout.png)
 
-The design is not signed off. The partition is routed to GDS and its full sign-off ran (SIGNOFF FAIL, 23 checks passed, 5 failed, each in `signoff/pending`). The top is placed on its floorplan and has a balanced, hold-repaired clock tree against the routed partition's views (runs/kilifi_pfe-02-clock-tree.rst). Its global route has no overflow, and its detailed route was stopped at 448 violations (runs/kilifi_pfe-03-route.rst). Both levels' testbenches pass with mutants and coverage in CI.
+The design is not signed off. The partition is routed to GDS and its full sign-off ran (SIGNOFF FAIL, 23 checks passed, 5 failed, each in `signoff/pending`). The top is placed on its floorplan and has a balanced, hold-repaired clock tree against the routed partition's views (top run 02). Its global route has no overflow, and its detailed route was stopped at 448 violations (top run 03). Both levels' testbenches pass with mutants and coverage in CI.
 
 ## Targets
 
-Bench figures come from `signoff run --only bench` on commit `9d624c6` (the RTL has not changed since `acac80f`). Partition sign-off figures come from the full run on commit `2833027` (runs/pfe_sector-03-signoff.rst), placement figures from the records named. Figures that rest on the typical-only fakeram views (power, SRAM timing) are estimates.
+Bench figures come from `signoff run --only bench` on commit `9d624c6` (the RTL has not changed since `acac80f`). Partition sign-off figures come from the full run on commit `2833027` (partition run 03 (sign-off)), placement figures from the records named. Figures that rest on the typical-only fakeram views (power, SRAM timing) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS with OCV, partition | 940 ps, WNS >= 0 | +12.8 ps routed and extracted | runs/pfe_sector-03-signoff.rst |
-| hold at FF, partition | >= 0 | -11.8 ps on 8 endpoints (open) | runs/pfe_sector-03-signoff.rst |
-| setup at SS, top | 940 ps, WNS >= 0 | +23.7 ps at placement, against the partition's placement-stage view (estimate) | runs/kilifi_pfe-01-placement.rst |
+| setup at SS with OCV, partition | 940 ps, WNS >= 0 | +12.8 ps routed and extracted | partition run 03 (sign-off) |
+| hold at FF, partition | >= 0 | -11.8 ps on 8 endpoints (open) | partition run 03 (sign-off) |
+| setup at SS, top | 940 ps, WNS >= 0 | +23.7 ps at placement, against the partition's placement-stage view (estimate) | top run 01 |
 | hold at FF, top, and flat timing across both levels | >= 0 | open | |
 | full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench |
 | scatter rate, back-to-back same-word and same-cell hits | 2 cycles a point | 2.00 | partition bench, `same_word`, `same_cell` |
@@ -25,9 +25,9 @@ Bench figures come from `signoff run --only bench` on commit `9d624c6` (the RTL 
 | input and output delay | 380 ps, 420 ps | in the SDC, `sdc` check passes | `make early-top` |
 | SLVT share | 28% | 14.4% partition, 5.8% top, 12.4% flat (161,779 cells), at placement | `make vt-share` |
 | idle standard-cell power | 15% of full load | open (a first estimate is not credible, see `signoff/pending`) | |
-| static IR drop, partition | 1% | 1.36% VSS, 1.31% VDD (open) | runs/pfe_sector-03-signoff.rst |
+| static IR drop, partition | 1% | 1.36% VSS, 1.31% VDD (open) | partition run 03 (sign-off) |
 | static IR drop, top | 2% | open | |
-| partition power, encode workload at TT | none | 86.4 mW, 69.9 mW of it in the SRAMs (estimate) | runs/pfe_sector-03-signoff.rst |
+| partition power, encode workload at TT | none | 86.4 mW, 69.9 mW of it in the SRAMs (estimate) | partition run 03 (sign-off) |
 | partition cells | 24,000 planned | 32,540 at synthesis (C = 2) | sign-off `size` |
 | top cells | 16,000 planned | 39,595 at synthesis | `make synth-top` |
 | scan chains | 16 per partition, 8 at the top | 16 of 311 to 312 flops, 8 of 1,007 to 1,008, every chain shifted | `make scan-sector scan-top` |
