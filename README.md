@@ -8,7 +8,7 @@ The design is not signed off. The partition is routed to GDS and its full sign-o
 
 ## Targets
 
-Bench figures come from `signoff run --only bench` on commit `9d624c6` (the RTL has not changed since `acac80f`). Partition sign-off figures come from the full run on commit `2833027` (partition run 03 (sign-off)), placement figures from the records named. Figures that rest on the typical-only fakeram views (power, SRAM timing) are estimates.
+Bench figures come from `signoff run --only bench` on commit `9d624c6` (the RTL has not changed since `acac80f`). Partition sign-off figures come from the full run on commit `2833027` (partition run 03), placement figures from the records named. Figures that rest on the typical-only fakeram views (power, SRAM timing) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
