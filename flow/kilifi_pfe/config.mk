@@ -47,7 +47,9 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/kilifi_pfe/flow.sdc
 export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/kilifi_pfe/scan.sdc
 export SYNTH_WRAPPERS = pfe_reset_pipe* pfe_clock_gate*
 export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/keep_wrappers.tcl
-export SYNTH_ARGS = -noabc
+# State registers keep their RTL encoding, as in the partition, whose scatter slot register
+# FSM recoding turned one-hot under its old name.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE :=
 # ABC reads the period from here, since the SDC takes it from a variable.
 export ABC_CLOCK_PERIOD_IN_PS = 940
@@ -82,7 +84,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export SHIFT_HOLD_SLACK_MARGIN = 5
 
-# routing: hold is settled after the tree, and the flow's repair at global route would put the
-# function margin back on every scan link, so it is skipped
+# routing: repair at global route runs in our own hook
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/route.tcl
+export ROUTE_SETUP_SLACK_MARGIN = 25
+# A margin of 5 ps left -3.1 ps of hold at FF once routed, on station to egress FIFO paths.
+export ROUTE_HOLD_SLACK_MARGIN = 10
 

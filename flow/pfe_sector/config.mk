@@ -41,7 +41,9 @@ export SECTOR_SDC_FILE = $(SDC_FILE)
 export SCAN_SDC_FILE = $(PROJECT_ROOT)/constraints/pfe_sector/scan.sdc
 export SYNTH_WRAPPERS = pfe_reset_pipe* pfe_sram_*
 export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/keep_wrappers.tcl
-export SYNTH_ARGS = -noabc
+# FSM recoding turned f_slot into a one-hot register under the same name, which the
+# register-by-register comparison with the RTL cannot pair, so state stays as written.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE :=
 # ABC reads the period from here, since the SDC takes it from a variable.
 export ABC_CLOCK_PERIOD_IN_PS = 940
@@ -81,4 +83,5 @@ export SHIFT_HOLD_SLACK_MARGIN = 5
 export SKIP_INCREMENTAL_REPAIR = 1
 export SLEW_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(SECTOR_FLOW)/route.tcl
+export ROUTE_HOLD_SLACK_MARGIN = 10
 
