@@ -155,7 +155,10 @@ proc stitch_scan_chains {chain_count} {
                 [$flop findITerm QN] connect $previous
             }
         }
-        move_port_to_net $scan_out $previous
+        # The port gets a buffer of its own, so that no chain flop drives a pin of the block.
+        set last [lindex $order end]
+        set output_net [place_buffer BUFx2_ASAP7_75t_R "scan_out_buffer_$chain" $previous [list $last]]
+        move_port_to_net $scan_out $output_net
         buffer_scan_enable $scan_enable $chain $order
         utl::info FLW 705 "Chain $chain: $length flops."
     }

@@ -2,9 +2,11 @@
 estimate_parasitics -global_routing
 repair_design_helper
 
-# Only setup is repaired here. Each hold buffer on global-route parasitics took about ten seconds,
-# and the hold margins of the clock tree step already cover the change to routed wires.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+# Hold is repaired here with a small margin only. The tree step's margins leave few endpoints,
+# but routed wires moved eight of them past zero at FF (SRAM data inputs and scan_in ports).
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # route what repair moved or added
 global_route -start_incremental
