@@ -13,6 +13,11 @@ all: place-sector floorplan-check early-sector
 ci:
 	scripts/ci.sh
 
+# both levels to GDS, their sign-off and the own checks on the routed databases
+.PHONY: signoff
+signoff:
+	scripts/signoff_all.sh
+
 # partition, one stage after the other; each stage keeps its database
 .PHONY: synth-sector floorplan-sector place-sector cts-sector route-sector final-sector
 synth-sector:
@@ -33,6 +38,19 @@ route-sector: cts-sector
 final-sector: route-sector
 	$(SECTOR_FLOW) finish
 
+# ECO round on the routed partition: hold buffers and reroutes listed in eco.mk, then the flow's
+# final report and GDS in the eco variant
+include flow/pfe_sector/eco.mk
+SECTOR_ECO_RESULTS := $(SECTOR_BUILD)/results/asap7/pfe_sector/eco
+.PHONY: eco-sector
+eco-sector: final-sector
+	mkdir -p $(SECTOR_ECO_RESULTS)
+	cp $(SECTOR_RESULTS)/6_final.odb $(SECTOR_ECO_RESULTS)/6_eco_start.odb
+	cp $(SECTOR_RESULTS)/6_final.sdc $(SECTOR_ECO_RESULTS)/6_eco_start.sdc
+	cp $(SECTOR_RESULTS)/6_final.sdc $(SECTOR_ECO_RESULTS)/6_1_fill.sdc
+	$(SECTOR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/pfe_sector/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(SECTOR_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF
 # and TT. Each Liberty is written in a session of its own with one corner loaded, because with
 # several loaded every view gets the slow clock-to-output. The SDC loses its driving cells
@@ -42,12 +60,17 @@ SECTOR_FINAL_VIEW_RESULTS := $(SECTOR_FINAL_VIEWS)/results/asap7/pfe_sector/base
 SECTOR_FINAL_VIEW_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SECTOR_CONFIG) \
   WORK_HOME=$(SECTOR_FINAL_VIEWS) NUM_CORES=$(NUM_CORES) ABSTRACT_SOURCE=6_final
 
-.PHONY: views-sector
-views-sector: final-sector
+# SECTOR_VIEW_SOURCE=$(SECTOR_RESULTS) writes them from the database before the ECO round.
+SECTOR_VIEW_SOURCE ?= $(SECTOR_ECO_RESULTS)
+.PHONY: views-sector write-views-sector
+views-sector: eco-sector
+	$(MAKE) write-views-sector
+
+write-views-sector:
 	mkdir -p $(SECTOR_FINAL_VIEW_RESULTS)
-	cp $(SECTOR_RESULTS)/6_final.odb $(SECTOR_RESULTS)/6_final.v $(SECTOR_RESULTS)/6_final.spef \
-	  $(SECTOR_RESULTS)/6_final.gds $(SECTOR_FINAL_VIEW_RESULTS)/
-	grep -v '^set_driving_cell' $(SECTOR_RESULTS)/6_final.sdc > $(SECTOR_FINAL_VIEW_RESULTS)/6_final.sdc
+	cp $(SECTOR_VIEW_SOURCE)/6_final.odb $(SECTOR_VIEW_SOURCE)/6_final.v $(SECTOR_VIEW_SOURCE)/6_final.spef \
+	  $(SECTOR_VIEW_SOURCE)/6_final.gds $(SECTOR_FINAL_VIEW_RESULTS)/
+	grep -v '^set_driving_cell' $(SECTOR_VIEW_SOURCE)/6_final.sdc > $(SECTOR_FINAL_VIEW_RESULTS)/6_final.sdc
 	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=slow do-generate_abstract
 	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=fast do-generate_abstract
 	$(SECTOR_FINAL_VIEW_FLOW) CORNERS=typical 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
@@ -135,9 +158,20 @@ vt-share: place-sector place-top
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/top.log
 	python3 scripts/vt_share.py --partition $(VT_BUILD)/pfe_sector.v --top $(VT_BUILD)/kilifi_pfe.v
 
+# SLVT share of the routed partition and top
+.PHONY: vt-share-final
+vt-share-final:
+	mkdir -p $(VT_BUILD)/final
+	NETLIST_ODB=$(SECTOR_FINAL_VIEW_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/pfe_sector.v \
+	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/sector.log
+	NETLIST_ODB=$(TOP_FINAL_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
+	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/top.log
+	python3 scripts/vt_share.py --partition $(VT_BUILD)/final/pfe_sector.v --top $(VT_BUILD)/final/kilifi_pfe.v
+
 # The check must reject a netlist in which three of five cells are SLVT.
 vt-share-detects:
 	! python3 scripts/vt_share.py --partition tests/cases/vt/slvt_heavy.v
 
 include flow/kilifi_pfe/top.mk
 include tests/scan/scan.mk
+-include flow/flat/flat.mk

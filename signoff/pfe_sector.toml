@@ -1,10 +1,14 @@
 include = "signoff/pfe_sector.limits.toml"
 design = "designs/pfe_sector.json"
 
+# The routed database after its ECO round. -D variant=base judges the one before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/pfe_sector/results/asap7/pfe_sector/base/1_2_yosys.v"
-odb = "build/flow/pfe_sector/results/asap7/pfe_sector/base/6_final.odb"
-gds = "build/flow/pfe_sector/results/asap7/pfe_sector/base/6_final.gds"
+odb = "build/flow/pfe_sector/results/asap7/pfe_sector/$variant/6_final.odb"
+gds = "build/flow/pfe_sector/results/asap7/pfe_sector/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
