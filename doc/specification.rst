@@ -159,7 +159,7 @@ Banks stand in facing pairs (MY then R0) that share a pin channel of about 10 um
 
 The macros add up to 8,778 um2 (2 x 16.72 x 84, 8 x 16.72 x 42 and 8.36 x 42). Partition utilization is the area of standard cells and macros over the core area, measured at the floorplan with the scan netlist. It starts at 53%. With about 3,100 um2 of cells the core is about 22,400 um2, near 160 x 140 um. The outline is computed by the floorplan script from the synthesized area, and at RTL freeze it is fixed. With 4,471 um2 of cells in the scan netlist the core is 178.416 x 140.130 um (die 180.576 x 142.290 um). The height is set by the macro column at the east end (map pair, pillar table and a 14 um gap between them), and the width by the area.
 
-The partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and M6 straps, and its supply pins are on M6. Macros get M5 straps across their M4 supply pins.
+The partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and M6 straps at a 2.7 um pitch, and its supply pins are on M6. Macros get M5 straps across their M4 supply pins. At a 5.4 um pitch the rails between the SRAM rows dropped 1.36%, over the partition's 1% share.
 
 Top
 ~~~
@@ -172,6 +172,8 @@ Power
 The idle target is met by stopping each partition clock at its tap whenever ``idle`` is high and nothing is pending for it, by enable-gated clocks on the spine stations, and by holding every SRAM's chip enable low when it is not accessed. Idle standard-cell power between frames must stay at or below 15% of sustained full load. Our own script measures both from one workload run, which has a full-load window and an idle window.
 
 For IR analysis each 256x64 or 256x32 macro draws 3 mW and each 256x128 5 mW, 37 mW a partition. The static drop is at most 3% per rail in total, shared out as 1% inside a partition, fed at its M6 pins, and 2% at the top, fed at M9 points that stand for the SoC's bumps. SLVT cells are at most 28% of the cells at each level and flat.
+
+The SoC's bumps are taken as an array at a 43.2 um pitch (two M9 strap pitches), centred on the die, with VDD and VSS alternating along rows and columns. That gives 9 x 7 bumps on the 398 x 303 um die, and each rail's nearest bumps are 61 um apart on the diagonal. Each bump is a 16 um pad on an M9 strap of its own net, and three points on that strap under the pad (at its centre and 6 um either side) are the IR sources. With four partitions at about 86 mW each, the die draws about 0.5 A, or some 15 mA a bump.
 
 Verification
 ------------

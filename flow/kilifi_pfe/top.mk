@@ -1,5 +1,5 @@
 # kilifi_pfe top level: partition views, then the top through placement
-TOP_CORES := 4
+TOP_CORES := 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 SECTOR_CONFIG ?= $(CURDIR)/flow/pfe_sector/config.mk
 SECTOR_RESULTS ?= $(CURDIR)/build/flow/pfe_sector/results/asap7/pfe_sector/base

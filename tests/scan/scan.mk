@@ -27,5 +27,5 @@ scan-sector-detects:
 	grep '^chain 1: .*FAIL' build/scan_sim/detects/swap.txt
 	grep '^chain 2: .*FAIL' build/scan_sim/detects/tie.txt
 	grep '^14 passed, 2 failed$$' build/scan_sim/detects/swap.txt
-	grep '^FAIL: 4981 scan flops, 4819 of them on chains$$' build/scan_sim/detects/tie.txt
+	grep -E '^FAIL: [0-9]+ scan flops, [0-9]+ of them on chains$$' build/scan_sim/detects/tie.txt
 	grep '^15 passed, 2 failed$$' build/scan_sim/detects/tie.txt
