@@ -1,0 +1,242 @@
+# Flat timing of kilifi_pfe with the partition's own netlist and parasitics in every instance
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_TIMING_OUT)
+set figures [open $out/figures_$corner.txt w]
+
+proc fail {reason} {
+    puts "FLAT TIMING FAIL: $reason"
+    exit 1
+}
+
+proc figure {name value} {
+    if {![string is integer -strict $value]} {
+        set value [format %.1f $value]
+    }
+    puts $::figures "FIGURE $name $value"
+    flush $::figures
+}
+
+# libraries
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set process [dict get {ss SS ff FF} $corner]
+foreach vt {LVT RVT SLVT} {
+    read_liberty $kit/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $kit/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty $kit/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $kit/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty $kit/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+}
+# The fakeram views exist at typical only, so both corners read the same ones.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+    read_liberty $kit/$macro.lib
+}
+
+# netlists
+read_verilog $::env(FLAT_SECTOR_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design kilifi_pfe
+
+set sectors {}
+foreach cell [get_cells -quiet u_sector_*] {
+    lappend sectors [get_full_name $cell]
+}
+set sectors [lsort $sectors]
+if {$sectors ne {u_sector_0 u_sector_1 u_sector_2 u_sector_3}} {
+    fail "partition instances found: '$sectors', expected u_sector_0 to u_sector_3"
+}
+foreach sector $sectors {
+    if {![get_property [get_cells $sector] is_hierarchical]} {
+        fail "$sector is a leaf cell, so the partition netlist did not replace its timing view"
+    }
+}
+
+# parasitics
+read_spef $::env(FLAT_TOP_SPEF)
+foreach sector $sectors {
+    read_spef -path $sector $::env(FLAT_SECTOR_SPEF)
+}
+
+# Every driver that has a load must be fully annotated, both levels stitched through the partition
+# pins. A driver without loads (a spare SRAM read bit, a tree's dummy load) has no net in the SPEF.
+set annotation_report $out/annotation_$corner.rpt
+report_parasitic_annotation -report_unannotated > $annotation_report
+set counts {}
+set section {}
+set missing {}
+set stream [open $annotation_report]
+set unannotated_limit $::env(FLAT_UNANNOTATED_LIMIT)
+while {[gets $stream line] >= 0} {
+    if {$line eq ""} continue
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+        dict set counts $section $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {$driver eq ""} {
+            fail "annotation report names a driver that is not in the design: '$name'"
+        }
+        if {$section eq "partially unannotated" || [llength [get_fanout -from $driver -flat -pin_levels 1]] > 1} {
+            lappend missing $name
+        }
+        if {[llength $missing] > $unannotated_limit} {
+            fail "more than $unannotated_limit drivers with loads unannotated at [string toupper $corner] (first [lindex $missing 0], see $annotation_report)"
+        }
+    } elseif {![regexp {^  \S+$} $line] || $section ne "partially unannotated"} {
+        fail "annotation report line not understood: '$line'"
+    }
+}
+close $stream
+if {[dict size $counts] != 2} {
+    fail "annotation report $annotation_report lacks its driver counts"
+}
+figure unannotated_loaded_drivers_$corner [llength $missing]
+
+# constraints
+# The constraint files source each other by paths from the repository root. The mean clock
+# arrival that the port budgets count from is measured on the built trees.
+set ::clock_tree_built 1
+source constraints/kilifi_pfe/func.sdc
+source constraints/pfe_sector/derate.sdc
+
+# The top constraints give the boundary 40 ps more hold uncertainty for the partition's clock
+# skew, which the flat netlist now carries itself. The allowance is removed so that it is not
+# counted twice.
+set boundary_pins [get_pins u_sector_*/clk]
+set boundary_receivers [get_cells -quiet {u_egress_*.capture_* u_station_*.partition_ready* u_tap_*.idle_copy*}]
+if {[llength $boundary_receivers]} {
+    lappend boundary_pins {*}[get_pins -of_objects $boundary_receivers -filter "is_register_clock"]
+}
+unset_clock_uncertainty -hold $boundary_pins
+
+if {[info exists ::env(FLAT_TIMING_SDC)] && $::env(FLAT_TIMING_SDC) ne ""} {
+    source $::env(FLAT_TIMING_SDC)
+}
+set_propagated_clock [all_clocks]
+
+# constraint coverage
+check_setup -verbose > $out/check_setup_$corner.rpt
+if {[file size $out/check_setup_$corner.rpt] > 0} {
+    set stream [open $out/check_setup_$corner.rpt]
+    set first [gets $stream]
+    close $stream
+    fail "constraints leave part of the design untimed at [string toupper $corner] ('$first', see $out/check_setup_$corner.rpt)"
+}
+report_checks -path_delay [dict get {ss max ff min} $corner] -group_path_count 20 -fields {slew cap fanout} \
+    -digits 1 > $out/paths_$corner.rpt
+
+# worst slack over the whole design
+if {$corner eq "ss"} {
+    set check setup
+    set delay max
+} else {
+    set check hold
+    set delay min
+}
+set worst [worst_slack -$delay]
+if {![string is double -strict $worst] || abs($worst) > 1e20} {
+    fail "no constrained $check path in the design"
+}
+figure ${check}_slack_$corner $worst
+
+# Scan and test pins are timed in the scan modes, so only the functional pins count as crossings.
+set partition_inputs {rst_n in_valid in_data[*] out_ready}
+set partition_outputs {in_ready out_valid out_data[*] idle}
+
+proc crossing_pins {sector names} {
+    set pins {}
+    foreach name $names {
+        lappend pins {*}[get_pins $sector/$name]
+    }
+    return $pins
+}
+
+proc worst_through {pins delay} {
+    set ends [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return {}
+    }
+    return [get_property [lindex $ends 0] slack]
+}
+
+# register clock pins among the given pins' instances, split by level
+proc register_clocks {pins sector inside} {
+    set clocks {}
+    foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[string match $sector/* $name] != $inside} continue
+        foreach clock [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+            dict set clocks [get_full_name $clock] $clock
+        }
+    }
+    return [dict values $clocks]
+}
+
+# Each register's own latency is taken midway between its early and late arrival, as the budgets
+# do, so that the derate spread does not count as skew.
+proc latency_range {clocks} {
+    set early {}
+    set late {}
+    set middle {}
+    foreach clock $clocks {
+        set min [get_property $clock arrival_min_rise]
+        set max [get_property $clock arrival_max_rise]
+        if {![string is double -strict $min] || ![string is double -strict $max]} {
+            fail "no clock arrival at [get_full_name $clock]"
+        }
+        lappend early $min
+        lappend late $max
+        lappend middle [expr {($min + $max) / 2.0}]
+    }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+        [tcl::mathfunc::min {*}$middle] [tcl::mathfunc::max {*}$middle]]
+}
+
+set clock_report [open $out/port_registers_$corner.rpt w]
+foreach sector $sectors {
+    set into [crossing_pins $sector $partition_inputs]
+    set outof [crossing_pins $sector $partition_outputs]
+
+    # slack by direction
+    foreach direction {to_partition to_top} pins [list $into $outof] {
+        set slack [worst_through $pins $delay]
+        if {$slack eq "" || ![string is double -strict $slack]} {
+            fail "no $check path $direction through the pins of $sector"
+        }
+        figure ${check}_slack_${corner}_${sector}_$direction $slack
+    }
+
+    # registers on both sides of the boundary
+    set port_capture [register_clocks [get_fanout -from $into -flat -endpoints_only] $sector 1]
+    set spine_launch [register_clocks [get_fanin -to $into -flat -startpoints_only] $sector 0]
+    set port_launch [register_clocks [get_fanin -to $outof -flat -startpoints_only] $sector 1]
+    set spine_capture [register_clocks [get_fanout -from $outof -flat -endpoints_only] $sector 0]
+    foreach group {port_capture spine_launch port_launch spine_capture} {
+        if {![llength [set $group]]} {
+            fail "no [string map {_ { }} $group] register found at $sector"
+        }
+        puts $clock_report "$sector $group [llength [set $group]]"
+        foreach clock [set $group] {
+            puts $clock_report "  [get_full_name $clock]"
+        }
+    }
+
+    # insertion delay on each side, and the skew that eats into hold in each direction
+    lassign [latency_range [concat $port_capture $port_launch]] port_min port_max
+    lassign [latency_range [concat $spine_launch $spine_capture]] spine_min spine_max
+    figure clock_${corner}_${sector}_port_min $port_min
+    figure clock_${corner}_${sector}_port_max $port_max
+    figure clock_${corner}_${sector}_spine_min $spine_min
+    figure clock_${corner}_${sector}_spine_max $spine_max
+    lassign [latency_range $port_capture] - - - capture_latest
+    lassign [latency_range $spine_launch] - - launch_earliest -
+    figure skew_${corner}_${sector}_to_partition [expr {$capture_latest - $launch_earliest}]
+    lassign [latency_range $spine_capture] - - - capture_latest
+    lassign [latency_range $port_launch] - - launch_earliest -
+    figure skew_${corner}_${sector}_to_top [expr {$capture_latest - $launch_earliest}]
+}
+close $clock_report
+
+puts $figures "COMPLETE $corner"
+close $figures
