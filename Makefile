@@ -38,17 +38,22 @@ route-sector: cts-sector
 final-sector: route-sector
 	$(SECTOR_FLOW) finish
 
-# ECO round on the routed partition: hold buffers and reroutes listed in eco.mk, then the flow's
-# final report and GDS in the eco variant
+# ECO round on the routed partition: timing repair on its extracted parasitics, with the hold
+# buffers and reroutes listed in eco.mk, then the flow's final report and GDS in the eco variant
 include flow/pfe_sector/eco.mk
 SECTOR_ECO_RESULTS := $(SECTOR_BUILD)/results/asap7/pfe_sector/eco
 .PHONY: eco-sector
 eco-sector: final-sector
+	$(MAKE) $(SECTOR_ECO_RESULTS)/6_final.odb
+
+$(SECTOR_ECO_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/eco.tcl flow/pfe_sector/eco.mk
 	mkdir -p $(SECTOR_ECO_RESULTS)
 	cp $(SECTOR_RESULTS)/6_final.odb $(SECTOR_ECO_RESULTS)/6_eco_start.odb
-	cp $(SECTOR_RESULTS)/6_final.sdc $(SECTOR_ECO_RESULTS)/6_eco_start.sdc
-	cp $(SECTOR_RESULTS)/6_final.sdc $(SECTOR_ECO_RESULTS)/6_1_fill.sdc
-	$(SECTOR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/pfe_sector/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(SECTOR_RESULTS)/6_final.spef $(SECTOR_ECO_RESULTS)/6_eco_start.spef
+	for name in 6_eco_start 6_1_fill 6_final; do \
+	  cp $(SECTOR_RESULTS)/6_final.sdc $(SECTOR_ECO_RESULTS)/$$name.sdc || exit 1; \
+	done
+	$(SECTOR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(SECTOR_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF
@@ -64,6 +69,9 @@ SECTOR_FINAL_VIEW_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SECTOR
 SECTOR_VIEW_SOURCE ?= $(SECTOR_ECO_RESULTS)
 .PHONY: views-sector write-views-sector
 views-sector: eco-sector
+	$(MAKE) $(SECTOR_FINAL_VIEW_RESULTS)/pfe_sector.lef
+
+$(SECTOR_FINAL_VIEW_RESULTS)/pfe_sector.lef: $(SECTOR_ECO_RESULTS)/6_final.odb
 	$(MAKE) write-views-sector
 
 write-views-sector:
@@ -164,7 +172,7 @@ vt-share-final:
 	mkdir -p $(VT_BUILD)/final
 	NETLIST_ODB=$(SECTOR_FINAL_VIEW_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/pfe_sector.v \
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/sector.log
-	NETLIST_ODB=$(TOP_FINAL_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
+	NETLIST_ODB=$(TOP_ECO_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/top.log
 	python3 scripts/vt_share.py --partition $(VT_BUILD)/final/pfe_sector.v --top $(VT_BUILD)/final/kilifi_pfe.v
 
@@ -174,4 +182,4 @@ vt-share-detects:
 
 include flow/kilifi_pfe/top.mk
 include tests/scan/scan.mk
--include flow/flat/flat.mk
+include flow/flat/flat.mk

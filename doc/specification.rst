@@ -157,14 +157,14 @@ The partition is drawn as the east instance, with the spine to its west. Every p
 
 Banks stand in facing pairs (MY then R0) that share a pin channel of about 10 um. The channel opens onto the central band, where the encode datapath sits at the centroid of the eight banks, and holds the hold buffers of the banks' inputs. The map macros face each other across a street that holds the scatter, beside the pillar table. The port band on the spine edge holds the port registers, the configuration registers and the FIFOs.
 
-The macros add up to 8,778 um2 (2 x 16.72 x 84, 8 x 16.72 x 42 and 8.36 x 42). Partition utilization is the area of standard cells and macros over the core area, measured at the floorplan with the scan netlist. It starts at 53%. With about 3,100 um2 of cells the core is about 22,400 um2, near 160 x 140 um. The outline is computed by the floorplan script from the synthesized area, and at RTL freeze it is fixed. With 4,471 um2 of cells in the scan netlist the core is 178.416 x 140.130 um (die 180.576 x 142.290 um). The height is set by the macro column at the east end (map pair, pillar table and a 14 um gap between them), and the width by the area.
+The macros add up to 8,778 um2 (2 x 16.72 x 84, 8 x 16.72 x 42 and 8.36 x 42). Partition utilization is the area of standard cells and macros over the core area, measured at the floorplan with the scan netlist. It starts at 53%. With about 3,100 um2 of cells the core is about 22,400 um2, near 160 x 140 um. The outline is computed by the floorplan script from the synthesized area, and at RTL freeze it is fixed. With 4,453 um2 of cells in the scan netlist the core is 178.200 x 140.130 um (die 180.360 x 142.290 um). The height is set by the macro column at the east end (map pair, pillar table and a 14 um gap between them), and the width by the area.
 
 The partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 and M6 straps at a 2.7 um pitch, and its supply pins are on M6. Macros get M5 straps across their M4 supply pins. At a 5.4 um pitch the rails between the SRAM rows dropped 1.36%, over the partition's 1% share.
 
 Top
 ~~~
 
-The top places ``u_sector_1`` (NE) and ``u_sector_0`` (SE) east of the spine, and ``u_sector_2`` (NW) and ``u_sector_3`` (SW) west of it, mirrored. Each partition's port edge abuts the spine. The spine is about 30 um wide, with the ingress logic at its south end, the taps and stations at mid-height of each partition edge, and the egress merge at its north end. The only other space is plain routing channels of at most 10 um, between the north and south pairs and along the south edge for the scan pins. The die is then about 2 x 160 + 30 = 350 um wide and 2 x 140 + 10 = 290 um tall in the plan. With the partition outline above and a spine of 35 um, it is 398.304 x 303.210 um. The spine width follows from area, since 5,792 um2 of top cells over 301 um of spine at 55% need 35 um, while the 418 signals that cross mid-spine need only 13 um of tracks. DSP pins are on the south edge and NPU pins on the north edge. The top routes signals on M1 to M7, has its grid on M8 and M9, and joins each partition's M6 pins from M7.
+The top places ``u_sector_1`` (NE) and ``u_sector_0`` (SE) east of the spine, and ``u_sector_2`` (NW) and ``u_sector_3`` (SW) west of it, mirrored. Each partition's port edge abuts the spine. The spine is about 30 um wide, with the ingress logic at its south end, the taps and stations at mid-height of each partition edge, and the egress merge at its north end. The only other space is plain routing channels of at most 10 um, between the north and south pairs and along the south edge for the scan pins. The die is then about 2 x 160 + 30 = 350 um wide and 2 x 140 + 10 = 290 um tall in the plan. With the partition outline above and a spine of 35 um, it is 397.872 x 303.210 um. The spine width follows from area, since 5,792 um2 of top cells over 301 um of spine at 55% need 35 um, while the 418 signals that cross mid-spine need only 13 um of tracks. DSP pins are on the south edge and NPU pins on the north edge. The top routes signals on M1 to M7, has its grid on M8 and M9, and joins each partition's M6 pins from M7.
 
 Power
 -----
@@ -195,7 +195,7 @@ timing                                                  SS with OCV, hold also a
 RTL freeze
 ----------
 
-RTL freeze is not declared yet. The outline joins the limits at freeze.
+The RTL is frozen. Its last change is the scatter's constant-index loops, and the sign-off runs of both levels were made from it. The outline that joins the limits is the partition's at 53% utilization: 4,453 um2 of standard cells in the scan netlist at the floorplan and 8,778 um2 of macros give a core of 178.200 x 140.130 um and a die of 180.360 x 142.290 um, and the top's die is then 397.872 x 303.210 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 Change readiness
 ----------------

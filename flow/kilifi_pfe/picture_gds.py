@@ -24,6 +24,7 @@ def main(gds_path, image_path):
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.load_layout(gds_path, False)
     view.clear_layers()
     layout = view.cellview(0).layout()

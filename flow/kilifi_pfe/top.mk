@@ -58,7 +58,7 @@ picture-top: place-top
 .PHONY: early-top
 early-top: place-top
 	signoff run signoff/kilifi_pfe.toml --early $(TOP_RESULTS)/3_place.odb --out $(TOP_BUILD)/so_early \
-	  -D sector_views=build/flow/sector_views/results/asap7/pfe_sector/base
+	  -D sector_views=build/flow/sector_views/results/asap7/pfe_sector/base -D top_work=build/flow/kilifi_pfe
 
 # Top level against the hand-off views of the routed partition, to GDS with the partition's GDS
 # merged. It has a work area of its own, so the placement-stage build above stays for CI.
@@ -85,6 +85,24 @@ route-top-final: cts-top-final
 final-top: route-top-final
 	$(TOP_FINAL_FLOW) finish
 
+# ECO round on the routed top, as for the partition, then the final report and merged GDS of
+# the eco variant
+include flow/kilifi_pfe/eco.mk
+TOP_ECO_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/eco
+.PHONY: eco-top
+eco-top: final-top
+	$(MAKE) $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/eco.tcl flow/kilifi_pfe/eco.mk
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
+	for name in 6_eco_start 6_1_fill 6_final; do \
+	  cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc || exit 1; \
+	done
+	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
 # timing of a stage of the final top at each corner, and a picture of its GDS
 TOP_FINAL_STAGE ?= 6_final
 .PHONY: timing-top-final picture-top-final
@@ -92,5 +110,5 @@ timing-top-final:
 	$(TOP_FINAL_FLOW) run REPORT_STAGE=$(TOP_FINAL_STAGE) RUN_SCRIPT=$(CURDIR)/flow/kilifi_pfe/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=$(TOP_FINAL_STAGE)_timing
 
-picture-top-final: final-top
-	$(PYTHON_EXE) flow/kilifi_pfe/picture_gds.py $(TOP_FINAL_RESULTS)/6_final.gds runs/kilifi_pfe-layout.png
+picture-top-final: eco-top
+	$(PYTHON_EXE) flow/kilifi_pfe/picture_gds.py $(TOP_ECO_RESULTS)/6_final.gds runs/kilifi_pfe-layout.png

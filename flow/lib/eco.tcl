@@ -1,0 +1,93 @@
+# ECO round on a routed database: timing repair on its extracted parasitics, delay buffers at
+# listed hold endpoints and a reroute of listed nets, written as 6_1_fill.odb of the eco variant
+# for the flow's final steps
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+}
+
+# cells as routed
+array set start_master {}
+array set start_place {}
+foreach inst [$block getInsts] {
+    set start_master([$inst getName]) [[$inst getMaster] getName]
+    set start_place([$inst getName]) [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# one delay buffer in front of each listed hold endpoint
+set index 0
+foreach pin_name $::env(ECO_HOLD_PINS) {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
+        -buffer_name eco_hold_$index -net_name eco_hold_${index}_net
+    incr index
+}
+utl::info FLW 780 "Inserted $index listed hold buffers."
+
+# Repaired nets have no parasitics of their own until rerouted, so the margins cover the
+# estimate (EST-0027 warnings are expected).
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells may move, so the rest are locked around legalization.
+set changed {}
+set unchanged {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start_master($name)] || $start_master($name) ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+    }
+}
+foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+utl::info FLW 783 "[llength $changed] cells added or resized."
+
+# Every signal net on a changed cell is rerouted, and the listed nets from scratch with them.
+set dirty {}
+foreach inst $changed {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set dirty [$net getName] $net
+        }
+    }
+}
+foreach net_name $::env(ECO_REROUTE_NETS) {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        utl::error FLW 781 "No net $net_name in the routed database."
+    }
+    dict set dirty $net_name $net
+}
+dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 784 "[dict size $dirty] nets to reroute."
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 782 "Nets are left unrouted after the ECO."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
