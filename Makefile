@@ -172,7 +172,7 @@ vt-share-final:
 	mkdir -p $(VT_BUILD)/final
 	NETLIST_ODB=$(SECTOR_FINAL_VIEW_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/pfe_sector.v \
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/sector.log
-	NETLIST_ODB=$(TOP_ECO_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
+	NETLIST_ODB=$(TOP_ECO2_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/top.log
 	python3 scripts/vt_share.py --partition $(VT_BUILD)/final/pfe_sector.v --top $(VT_BUILD)/final/kilifi_pfe.v
 

@@ -130,7 +130,7 @@ Every partition port is registered on both sides of the boundary, so a crossing 
 
 Matching the clock trees alone does not hold at FF, because wire and cell delays scale differently between corners. Take a crossing at FF with a launch clock-to-output of 32 to 47 ps, 30 ps of skew, 10 ps of hold uncertainty and about 10 ps of OCV on the unshared clock path. It misses hold by 4 to 19 ps on about 840 boundary bits. Hold across the boundary is therefore budgeted. Each side's constraints assume that the other side's clock may be 40 ps late at FF, through minimum input and output delays, so each level's own hold repair covers its receiving registers. The top's tree aims to clock the spine stations that talk to a partition within 15 ps of that partition's port registers, with the partition's insertion delay taken from its timing view. Port registers are not SLVT.
 
-The partition's clock latency, the mean arrival of its clock at its registers after routing with extracted parasitics, is 237 ps at SS, 179 ps at TT and 146 ps at FF. The top's tree delays each tap's output until the partition's port registers sit within 10 ps of the mean arrival at the spine stations that talk to them.
+The partition's clock latency, the mean arrival of its clock at its registers after routing with extracted parasitics, is 241 ps at SS, 181 ps at TT and 147 ps at FF. The top's tree delays each tap's output until the partition's port registers sit within 10 ps of the mean arrival at the spine stations that talk to them.
 
 The scatter's SRAM-to-SRAM loop is the tightest structural path. From 940 ps we take 30 ps of uncertainty, 240 ps of SRAM clock-to-output (218 ps derated by 10%) and 55 ps of SRAM setup, which leaves about 615 ps for the lane select, the merge mux and the address mux. The pillar-table read that follows a map read is one such path.
 

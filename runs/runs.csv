@@ -11,3 +11,13 @@ kilifi_pfe-01,top,place,+23.7,0,-5.9,,,5783,cd4f9cc,against the partition's plac
 kilifi_pfe-02,top,cts,,,+5.0,,,,working tree,final partition views; placement parasitics; 2185+3043 hold buffers; stations within 10 ps of partition port registers at SS
 kilifi_pfe-03,top,grt,-46.1,,,0,,,working tree,M2 to M7; flow slack line; no repair at this stage
 kilifi_pfe-03,top,drt,,,,,448,,working tree,stopped at the start of pass 3 (6540/813/448 after passes 0 to 2)
+kilifi_pfe-04,top,grt,+12.6,0,+4.7,0,,,5775a4d,first complete route; partition views from before partition run 04
+kilifi_pfe-04,top,drt,,,,,0,,5775a4d,converged in 7 passes; 43 minutes to GDS on 8 threads
+kilifi_pfe-04,top,flat,-19.4,,-3.1,,,,5775a4d,flat timing; boundary paths +170 ps setup and +37 ps hold or better; misses inside the top
+pfe_sector-04,partition,grt,-19.7,-690.3,+9.9,0,,,600d6b3,registers keep RTL names; 2.7 um straps; hold repair at global route (525 buffers)
+pfe_sector-04,partition,signoff,-25.0,,+3.3,0,0,4669,7531c1f,before ECO: setup 72 endpoints behind the word queue read pointer; 2 slew misses
+pfe_sector-04,partition,signoff,+24.3,0,+5.3,0,0,4670,9938a14,SIGNOFF PASS after one ECO round (14 cells; 33 nets rerouted)
+kilifi_pfe-05,top,grt,+29.8,0,+9.6,0,,,9938a14,against the signed-off partition's views; 2540+3487 hold buffers after the tree
+kilifi_pfe-05,top,drt,,,,,0,,9938a14,5 passes; 56 minutes to GDS on 8 threads
+kilifi_pfe-05,top,flat,-11.4,,-14.0,,,,9938a14,before the ECO rounds; hold misses on spine paths (doppler to parser; station to tap); setup from scan_in ports
+kilifi_pfe-05,top,flat,-32.7,,+5.3,,,,9938a14,after ECO round 1 (388 hold buffers); scan_out[51] setup and slew on a weak hold cell
