@@ -113,9 +113,10 @@ eco2-top: eco-top
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/lib/eco.tcl flow/kilifi_pfe/eco.mk \
   flow/kilifi_pfe/refresh_views.tcl
 	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(SECTOR_FINAL_VIEW_RESULTS)/pfe_sector.lef $(TOP_ECO2_RESULTS)/pfe_sector_current.lef
 	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/kilifi_pfe/refresh_views.tcl \
-	  RUN_LOG_NAME_STEM=6_0_refresh REFRESH_DEF=$(TOP_ECO_RESULTS)/6_final.def \
-	  REFRESH_ODB=$(TOP_ECO2_RESULTS)/6_eco_start.odb
+	  RUN_LOG_NAME_STEM=6_0_refresh REFRESH_SOURCE=$(TOP_ECO_RESULTS)/6_final.odb \
+	  REFRESH_LEF=$(TOP_ECO2_RESULTS)/pfe_sector_current.lef REFRESH_ODB=$(TOP_ECO2_RESULTS)/6_eco_start.odb
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO2_RESULTS)/6_eco_start.spef
 	for name in 6_eco_start 6_1_fill 6_final; do \
 	  cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/$$name.sdc || exit 1; \
