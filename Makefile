@@ -38,6 +38,16 @@ route-sector: cts-sector
 final-sector: route-sector
 	$(SECTOR_FLOW) finish
 
+# ECO round on a routed database: flow command, the flow's results, the eco variant's results
+define eco-round
+mkdir -p $(3)
+cp $(2)/6_final.odb $(3)/6_eco_start.odb
+cp $(2)/6_final.spef $(3)/6_eco_start.spef
+for name in 6_eco_start 6_1_fill 6_final; do cp $(2)/6_final.sdc $(3)/$$name.sdc || exit 1; done
+$(1) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(1) FLOW_VARIANT=eco do-6_report do-gds
+endef
+
 # ECO round on the routed partition: timing repair on its extracted parasitics, with the hold
 # buffers and reroutes listed in eco.mk, then the flow's final report and GDS in the eco variant
 include flow/pfe_sector/eco.mk
@@ -47,14 +57,7 @@ eco-sector: final-sector
 	$(MAKE) $(SECTOR_ECO_RESULTS)/6_final.odb
 
 $(SECTOR_ECO_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/eco.tcl flow/pfe_sector/eco.mk
-	mkdir -p $(SECTOR_ECO_RESULTS)
-	cp $(SECTOR_RESULTS)/6_final.odb $(SECTOR_ECO_RESULTS)/6_eco_start.odb
-	cp $(SECTOR_RESULTS)/6_final.spef $(SECTOR_ECO_RESULTS)/6_eco_start.spef
-	for name in 6_eco_start 6_1_fill 6_final; do \
-	  cp $(SECTOR_RESULTS)/6_final.sdc $(SECTOR_ECO_RESULTS)/$$name.sdc || exit 1; \
-	done
-	$(SECTOR_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(SECTOR_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(call eco-round,$(SECTOR_FLOW),$(SECTOR_RESULTS),$(SECTOR_ECO_RESULTS))
 
 # Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF
 # and TT. Each Liberty is written in a session of its own with one corner loaded, because with
@@ -172,7 +175,7 @@ vt-share-final:
 	mkdir -p $(VT_BUILD)/final
 	NETLIST_ODB=$(SECTOR_FINAL_VIEW_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/pfe_sector.v \
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/sector.log
-	NETLIST_ODB=$(TOP_ECO2_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
+	NETLIST_ODB=$(TOP_ECO_RESULTS)/6_final.odb NETLIST_OUT=$(VT_BUILD)/final/kilifi_pfe.v \
 	  openroad -no_init -exit flow/lib/write_netlist.tcl > $(VT_BUILD)/final/top.log
 	python3 scripts/vt_share.py --partition $(VT_BUILD)/final/pfe_sector.v --top $(VT_BUILD)/final/kilifi_pfe.v
 

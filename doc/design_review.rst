@@ -46,7 +46,7 @@ The plan was reviewed before design work by readers who had no part in it and wh
      - A boundary crossing at FF misses hold by 4 to 19 ps on about 840 bits, hidden by the 470 ps budgets until flat timing.
      - high
      - Skew target of 15 ps, and minimum port delays on each side that assume the other side's clock 40 ps late at FF. Port registers are not SLVT.
-     - Flat hold at FF with extracted parasitics, worst boundary slack per partition and direction (own script, not yet written or run).
+     - Flat hold at FF with extracted parasitics, worst boundary slack per partition and direction (``make flat-timing``). On the routed top the worst boundary hold is +44.9 ps, with up to 44.9 ps of skew into one partition.
    * - R8
      - A partition ends its last detection as END is sent. Its ``idle`` register is already 1 while END is in the spine's port-side register. The spine has seen ``idle`` low after sending END, the tap closes as END reaches the partition's port register, and END waits for the next packet.
      - high

@@ -3,8 +3,8 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/flow/kilifi_pfe_final/results/asap7/kilifi_pfe/eco2/6_final.v}
-FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/flow/kilifi_pfe_final/results/asap7/kilifi_pfe/eco2/6_final.spef}
+FLAT_TOP_NETLIST=${FLAT_TOP_NETLIST:-build/flow/kilifi_pfe_final/results/asap7/kilifi_pfe/eco/6_final.v}
+FLAT_TOP_SPEF=${FLAT_TOP_SPEF:-build/flow/kilifi_pfe_final/results/asap7/kilifi_pfe/eco/6_final.spef}
 FLAT_SECTOR_NETLIST=${FLAT_SECTOR_NETLIST:-build/flow/sector_final_views/results/asap7/pfe_sector/base/6_final.v}
 FLAT_SECTOR_SPEF=${FLAT_SECTOR_SPEF:-build/flow/sector_final_views/results/asap7/pfe_sector/base/6_final.spef}
 FLAT_TIMING_OUT=${FLAT_TIMING_OUT:-build/flat_timing}

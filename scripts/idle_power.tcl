@@ -69,9 +69,13 @@ while {[llength $nets] > 0} {
     }
     set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
     if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      # The tree's dummy loads leave their outputs open.
       foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
         dict set ungated [get_full_name $output] 1
-        lappend next_nets [get_nets -of_objects $output]
+        set net [get_nets -quiet -of_objects $output]
+        if {$net ne "" && $net ne "NULL"} {
+          lappend next_nets $net
+        }
       }
     }
   }
@@ -219,6 +223,7 @@ if {$idle_pct > $limit_pct} {
   fail [format "idle is %.2f%% of full load, above %.0f%%" $idle_pct $limit_pct]
 }
 if {$::env(IDLE_POWER_BENCH_ERRORS) != 0} {
-  fail "the workload bench reports $::env(IDLE_POWER_BENCH_ERRORS) errors on the netlist, so its activity is not that of the design"
+  fail "the workload bench reports $::env(IDLE_POWER_BENCH_ERRORS) errors on the netlist,\
+        so its activity is not that of the design"
 }
 puts "IDLE POWER PASS"

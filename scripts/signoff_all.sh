@@ -33,11 +33,11 @@ step() {
 }
 
 sector_final=build/flow/sector_final_views/results/asap7/pfe_sector/base
-top_final=build/flow/kilifi_pfe_final/results/asap7/kilifi_pfe/eco2
+top_final=build/flow/kilifi_pfe_final/results/asap7/kilifi_pfe/eco
 
 # layouts
 step partition_gds "" make views-sector
-step top_gds "" make eco2-top
+step top_gds "" make eco-top
 
 # sign-off: OPEN exits 0 when every miss is pending
 step signoff_partition "" signoff run signoff/pfe_sector.toml -j 8 --out build/signoff_sector
@@ -48,7 +48,9 @@ step own_tests "" tests/run_all.sh
 step scan_partition "" make scan-sector SCAN_SECTOR_ODB=$sector_final/6_final.odb
 step scan_top "" make scan-top SCAN_TOP_ODB=$top_final/6_final.odb
 step flat_timing flat_timing make flat-timing
-step idle_power idle_power_pct make -f tests/power/power.mk idle-power
+step idle_power idle_power_pct make -f tests/power/power.mk idle-power \
+  SECTOR_ODB=$sector_final/6_final.odb SECTOR_SPEF=$sector_final/6_final.spef \
+  TOP_ODB=$top_final/6_final.odb TOP_SPEF=$top_final/6_final.spef
 step vt_share "" make vt-share-final
 step floorplan_partition "" make floorplan-check
 

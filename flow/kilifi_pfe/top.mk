@@ -94,36 +94,7 @@ eco-top: final-top
 	$(MAKE) $(TOP_ECO_RESULTS)/6_final.odb
 
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/eco.tcl flow/kilifi_pfe/eco.mk
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
-	for name in 6_eco_start 6_1_fill 6_final; do \
-	  cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/$$name.sdc || exit 1; \
-	done
-	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco do-6_report do-gds
-
-# A second round on the first one's result, with the partition's current abstract read in. Hold
-# gets no margin here, since the first round's margin put weak hold cells on long scan wires.
-TOP_ECO2_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/eco2
-.PHONY: eco2-top
-eco2-top: eco-top
-	$(MAKE) $(TOP_ECO2_RESULTS)/6_final.odb
-
-$(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.odb flow/lib/eco.tcl flow/kilifi_pfe/eco.mk \
-  flow/kilifi_pfe/refresh_views.tcl
-	mkdir -p $(TOP_ECO2_RESULTS)
-	cp $(SECTOR_FINAL_VIEW_RESULTS)/pfe_sector.lef $(TOP_ECO2_RESULTS)/pfe_sector_current.lef
-	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/kilifi_pfe/refresh_views.tcl \
-	  RUN_LOG_NAME_STEM=6_0_refresh REFRESH_SOURCE=$(TOP_ECO_RESULTS)/6_final.odb \
-	  REFRESH_LEF=$(TOP_ECO2_RESULTS)/pfe_sector_current.lef REFRESH_ODB=$(TOP_ECO2_RESULTS)/6_eco_start.odb
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO2_RESULTS)/6_eco_start.spef
-	for name in 6_eco_start 6_1_fill 6_final; do \
-	  cp $(TOP_FINAL_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/$$name.sdc || exit 1; \
-	done
-	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco2 ECO_HOLD_SLACK_MARGIN=0 run RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco
-	$(TOP_FINAL_FLOW) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(call eco-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_ECO_RESULTS))
 
 # timing of a stage of the final top at each corner, and a picture of its GDS
 TOP_FINAL_STAGE ?= 6_final
@@ -132,5 +103,5 @@ timing-top-final:
 	$(TOP_FINAL_FLOW) run REPORT_STAGE=$(TOP_FINAL_STAGE) RUN_SCRIPT=$(CURDIR)/flow/kilifi_pfe/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=$(TOP_FINAL_STAGE)_timing
 
-picture-top-final: eco2-top
-	$(PYTHON_EXE) flow/kilifi_pfe/picture_gds.py $(TOP_ECO2_RESULTS)/6_final.gds runs/kilifi_pfe-layout.png
+picture-top-final: eco-top
+	$(PYTHON_EXE) flow/kilifi_pfe/picture_gds.py $(TOP_ECO_RESULTS)/6_final.gds runs/kilifi_pfe-layout.png

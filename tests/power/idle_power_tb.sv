@@ -1,36 +1,96 @@
-// Activity probe around the top bench: dumps one window of the workload run
+// Activity capture around the top testbench: one window of the workload run into a SAIF file
 `timescale 1ns/1ps
 module idle_power_tb;
 
+  localparam logic [3:0] OP_MARK = 4'h6;
+
   kilifi_pfe_tb bench ();
 
-  real   from_ns;
-  real   to_ns;
-  string dump_file;
+  string   window;
+  string   saif_file;
+  int      start_mark;
+  int      end_mark;
+  int      op_seen;
+  logic    dumping;
+  realtime start_ns;
+  int      bench_errors;
 
   initial begin
-    // without a window the bench runs to its own end
-    if (!$value$plusargs("from_ns=%f", from_ns)) begin
-      from_ns = -1.0;
-    end else if (!$value$plusargs("to_ns=%f", to_ns) || !$value$plusargs("vcd=%s", dump_file)
-                 || to_ns <= from_ns) begin
-      $display("POWER FAIL: window without an end or a dump file");
+    op_seen = 0;
+    bench_errors = 0;
+    dumping = 1'b0;
+    start_ns = 0.0;
+    if (!$value$plusargs("window=%s", window) || !$value$plusargs("saif=%s", saif_file)) begin
+      $display("POWER FAIL: +window and +saif are both needed");
       $finish;
     end
-    wait (from_ns >= 0.0);
-
-    #(from_ns);
-    $dumpfile(dump_file);
-    $dumpvars(0, bench.dut);
-    if ($test$plusargs("hold_gates_open")) begin
-      force bench.test_mode = 1'b1;
+    if (window == "load") begin
+      start_mark = 1;
+      end_mark = 2;
+    end else if (window == "idle") begin
+      start_mark = 3;
+      end_mark = 4;
+    end else begin
+      $display("POWER FAIL: window %s is neither load nor idle", window);
+      $finish;
     end
-    $display("POWER window_start_ns %0.3f", $realtime);
+  end
 
-    // Stop a picosecond after the window, so that the bench's own mark at its end is printed.
-    #(to_ns - from_ns + 0.001);
-    $display("POWER window_end_ns %0.3f", $realtime);
-    $finish;
+  // Marks are found by scanning the ops that the bench has passed since the last falling edge,
+  // because a mark op and the ops after it can all run in one cycle.
+  always @(negedge bench.clk) begin
+    while (op_seen < bench.op_index) begin
+      op_seen++;
+      if (bench.stim[op_seen][67:64] == OP_MARK) begin
+        window_mark(int'(bench.stim[op_seen][3:0]));
+      end
+    end
+  end
+
+  // The bench stops at its 20th error. Its errors are moved into our own count so that a netlist
+  // that fails the bench still reaches the idle window, and the run is failed on them afterwards.
+  always @(negedge bench.clk) begin
+    if (bench.errors > 0) begin
+      bench_errors += bench.errors;
+      bench.errors = 0;
+    end
+  end
+
+  task automatic window_mark(input int code);
+    if (code == start_mark) begin
+      start_ns = $realtime;
+      dumping = 1'b1;
+      $dumpfile(saif_file);
+      $dumpvars(0, bench.dut);
+      if (window == "idle" && $test$plusargs("hold_gates_open")) begin
+        hold_gates_open();
+      end
+    end else if (code == end_mark) begin
+      if (!dumping) begin
+        $display("POWER FAIL: window %s ended before it started", window);
+      end
+      $finish;
+    end
+  endtask
+
+  // Saboteur for the check itself: every partition tap gate is held open from the window start.
+  task automatic hold_gates_open();
+    force bench.dut.\u_tap_0.u_clock_gate/u_icg .ENA = 1'b1;
+    force bench.dut.\u_tap_1.u_clock_gate/u_icg .ENA = 1'b1;
+    force bench.dut.\u_tap_2.u_clock_gate/u_icg .ENA = 1'b1;
+    force bench.dut.\u_tap_3.u_clock_gate/u_icg .ENA = 1'b1;
+    $display("POWER tap gates held open from %0.3f ns", $realtime);
+  endtask
+
+  // The SAIF writer counts from the first dump to the end of the run, so the run ends with the
+  // window and its length is printed here for the reader.
+  final begin
+    $display("POWER bench errors %0d", bench_errors + bench.errors);
+    if (dumping) begin
+      $display("POWER window %s %0.3f ns to %0.3f ns", window, start_ns, $realtime);
+    end else begin
+      $display("POWER FAIL: window %s never started", window);
+    end
   end
 
 endmodule
