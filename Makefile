@@ -38,14 +38,15 @@ route-sector: cts-sector
 final-sector: route-sector
 	$(SECTOR_FLOW) finish
 
-# Repair round on a routed database: flow command, the flow's results, the repair variant's results
+# Repair round on a routed database: flow command, the flow's results, the repair variant's
+# results, the round's settings
 define repair-round
 mkdir -p $(3)
 cp $(2)/6_final.odb $(3)/6_repair_start.odb
 cp $(2)/6_final.spef $(3)/6_repair_start.spef
 for name in 6_repair_start 6_1_fill 6_final; do cp $(2)/6_final.sdc $(3)/$$name.sdc || exit 1; done
-$(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
-$(1) FLOW_VARIANT=repair do-6_report do-gds
+$(1) FLOW_VARIANT=repair $(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
+$(1) FLOW_VARIANT=repair $(4) do-6_report do-gds
 endef
 
 # Repair round on the routed partition: timing repair on its extracted parasitics, with the hold
@@ -57,7 +58,7 @@ repair-sector: final-sector
 	$(MAKE) $(SECTOR_REPAIR_RESULTS)/6_final.odb
 
 $(SECTOR_REPAIR_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/repair.tcl flow/pfe_sector/repair.mk
-	$(call repair-round,$(SECTOR_FLOW),$(SECTOR_RESULTS),$(SECTOR_REPAIR_RESULTS))
+	$(call repair-round,$(SECTOR_FLOW),$(SECTOR_RESULTS),$(SECTOR_REPAIR_RESULTS),$(SECTOR_REPAIR_SETTINGS))
 
 # Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF
 # and TT. Each Liberty is written in a session of its own with one corner loaded, because with
@@ -141,6 +142,12 @@ PLACED_CHECK = openroad -no_init -exit -threads 4 flow/lib/check_placed.tcl
 .PHONY: placed-check placed-check-detects
 placed-check: place-sector
 	PLACED_ODB=$(SECTOR_RESULTS)/3_place.odb $(PLACED_CHECK)
+
+# the same checks on the routed partition and the top after its repair round
+.PHONY: placed-check-final
+placed-check-final:
+	PLACED_ODB=$(SECTOR_FINAL_VIEW_RESULTS)/6_final.odb $(PLACED_CHECK)
+	PLACED_ODB=$(TOP_REPAIR_RESULTS)/6_final.odb $(PLACED_CHECK)
 
 # The check must reject a database with overlapping macros and a cell cut off its supply.
 placed-check-detects: place-sector

@@ -9,7 +9,7 @@ file                  change
 ``model.patch``       reference model: 16 RCS thresholds at configuration addresses 0x30 to 0x3F, 0 after reset, and the gate ahead of the scatter
 ``test_model.patch``  model tests: eight tests of the gate, among them the band edge, gated detections between same-word hits, to a full pillar and with no free pillar, and a threshold sent right after END
 ``rtl.patch``         partition RTL: the 16 x 8 threshold flops ``rcs_thresholds`` in ``pfe_config``, decoded at 0x30 to 0x3F and 0 after reset, and the compare in scatter stage A that keeps a gated detection out of ``b_valid``
-``tb.patch``          partition testbench: ``+cases=eco`` reads the cases of ``tests/cases/eco/pfe_sector`` and ``+test=a,b,c`` runs several cases in one run, and ``designs/pfe_sector_eco.json`` lists the ECO runs
+``tb.patch``          partition testbench: ``+cases=eco`` reads the cases of ``tests/cases/eco/pfe_sector`` and ``+test=a,b,c`` runs several cases in one run
 ``gen_cases.patch``   case generator: the ten ECO cases, written with the patched model into ``tests/cases/eco/pfe_sector``
 ``apply.sh``          copies the tree to a new folder outside it, without ``build`` and ``.git``, and applies the patches above in order
 ====================  ==============================================================================
@@ -19,7 +19,9 @@ The ECO build makes its tree with ``apply.sh`` and runs the model tests in the c
     eco/apply.sh $TREE
     python3 $TREE/tests/test_model.py
 
-The script takes only a new or empty folder, and applies every patch without fuzz, so a reject or a patch that no longer matches its file stops it with an error. The Makefile has no ECO target for these patches yet, so these commands are run directly.
+The script takes only a new or empty folder, and applies every patch without fuzz, so a reject or a patch that no longer matches its file stops it with an error. ``make eco-tree`` makes the copy in ``build/eco/tree`` and makes it again whenever a patch changes.
+
+The ECO's sign-off configurations run from the top of this tree, not from the copy: ``designs/pfe_sector_eco.json`` and ``designs/kilifi_pfe_eco.json`` name the RTL, bench and model of the copy in ``build/eco/tree``, and the bench data and the SRAM models of this tree, which the patches leave as they are.
 
 RTL patch
 ---------

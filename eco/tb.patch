@@ -1,4 +1,4 @@
-RCS-gate ECO: the partition bench takes the ECO cases with +cases=eco and runs a list of cases in one run, and the ECO bench configuration adds the gate's cases to the frozen ones. Made with diff -u, applied with patch -p1.
+RCS-gate ECO: the partition bench takes the ECO cases with +cases=eco and runs a list of cases in one run. Made with diff -u, applied with patch -p1.
 --- a/tb/pfe_sector_tb.sv	2026-12-23 07:32:28.390039928 +0000
 +++ b/tb/pfe_sector_tb.sv	2026-12-23 07:37:31.781519316 +0000
 @@ -80,6 +80,15 @@
@@ -162,48 +162,3 @@ RCS-gate ECO: the partition bench takes the ECO cases with +cases=eco and runs a
          end
          default: begin
            fail($sformatf("bad op %0h at %0d", stim[op_index][71:64], op_index));
---- a/designs/pfe_sector_eco.json	1970-01-01 00:00:00.000000000 +0000
-+++ b/designs/pfe_sector_eco.json	2026-12-23 07:37:11.952058451 +0000
-@@ -0,0 +1,42 @@
-+{
-+  "top": "pfe_sector",
-+  "files": ["rtl/common/pfe_clock_gate.sv",
-+            "rtl/common/pfe_fifo.sv",
-+            "rtl/common/pfe_reset_pipe.sv",
-+            "rtl/sram/pfe_sram_256x128.sv",
-+            "rtl/sram/pfe_sram_256x32.sv",
-+            "rtl/sram/pfe_sram_256x64.sv",
-+            "rtl/sector/pfe_allocator.sv",
-+            "rtl/sector/pfe_config.sv",
-+            "rtl/sector/pfe_encode_sequencer.sv",
-+            "rtl/sector/pfe_formatter.sv",
-+            "rtl/sector/pfe_initializer.sv",
-+            "rtl/sector/pfe_matrix_array.sv",
-+            "rtl/sector/pfe_output_stage.sv",
-+            "rtl/sector/pfe_relu_max.sv",
-+            "rtl/sector/pfe_scatter.sv",
-+            "rtl/sector/pfe_sector.sv"],
-+  "inc": [],
-+  "clocks": [{"port": "clk", "period_ns": 0.94, "target_ns": 0.94}],
-+  "reset": {"port": "rst_n", "active": "low", "sync": true},
-+  "bench": {"top": "pfe_sector_tb", "files": ["tb/pfe_sector_tb.sv"], "inc": [], "data": ["tests/cases/pfe_sector", "tests/cases/eco/pfe_sector"],
-+            "seconds": 40, "plusargs": ["+test=same_word",
-+                         "+test=same_cell",
-+                         "+test=encode",
-+                         "+test=one_cell",
-+                         "+test=reuse",
-+                         "+test=stalls",
-+                         "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
-+                         "+test=frames",
-+                         "+test=pillars",
-+                         "+cases=eco +test=band_edges,threshold_equal,threshold_limits,threshold_decode,all_gated",
-+                         "+cases=eco +test=reset_thresholds,gated_merge,gated_full,threshold_order +verilator+rand+reset+2 +verilator+seed+11",
-+                         "+cases=eco +test=workload_rcs"]},
-+  "spec": "doc/specification.rst",
-+  "model": "model/pfe_model.py",
-+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32"],
-+  "platform": "asap7",
-+  "flow": {"config": "flow/pfe_sector/config.mk", "sdc": ["constraints/pfe_sector/func.sdc"]},
-+  "goal": {"figure": "bench_max_scatter_interval_cycles", "claimed": null},
-+  "lineage": {"kind": "own", "documents": []}
-+}

@@ -21,9 +21,9 @@ The other four failed because the project's records were behind the design. ``ma
 and ``electrical`` passed every item, and failed only on pending rows that no longer had a miss
 behind them (the stale abstract, IR drop and the old ``scan_out[51]`` slew). ``record`` compared
 the run with the figures of top run 05 in ``runs/signoff.csv``. The three rows are gone from
-``signoff/pending``, the two misses above are listed there, and ``runs/signoff.csv`` holds this
-run's figures (``scripts/record_figures.py``). The run was not repeated with them, so no OPEN
-verdict stands for it.
+``signoff/pending``, the two misses above are listed there, and this run's figures were copied
+into ``runs/signoff.csv`` by a script since removed: the table is written by ``signoff run
+--record``. The run was not repeated with them, so no OPEN verdict stands for it.
 
 ==============================  =====================
 figure                          top run 08

@@ -1,12 +1,41 @@
 include = "signoff/pfe_sector_eco.limits.toml"
 design = "designs/pfe_sector_eco.json"
 
-# Run from the root of the patched copy of the tree, where the RTL, the bench and the
-# model carry the RCS-gate ECO.
+# The RTL, bench and model are the patched copy of the tree (make eco-tree), which
+# designs/pfe_sector_eco.json names. The database is the ECO partition after its repair round
+# (make eco-sector, then eco-repair-sector), and files.synth the patched RTL's netlist.
 [files]
 synth = "build/flow/pfe_sector_eco/results/asap7/pfe_sector/base/1_2_yosys.v"
-odb = "build/flow/pfe_sector_eco/results/asap7/pfe_sector/base/6_final.odb"
-gds = "build/flow/pfe_sector_eco/results/asap7/pfe_sector/base/6_final.gds"
+odb = "build/flow/pfe_sector_eco/results/asap7/pfe_sector/repair/6_final.odb"
+gds = "build/flow/pfe_sector_eco/results/asap7/pfe_sector/repair/6_final.gds"
+
+# The start is the ECO's own copy of the frozen partition, so that a later rebuild of the frozen
+# partition does not change what the ECO is compared with. Cell placement is not kept here: the
+# patch removes the old cone of u_scatter.b_valid, and the repair round resizes a few cells,
+# which legalization may shift by a site, with names that each rebuild gives anew. That the
+# macros stand where the frozen floorplan put them is shown by the project's floorplan check on
+# the ECO database (make eco-floorplan-check).
+[frozen]
+start = "build/flow/pfe_sector_eco/results/asap7/pfe_sector/base/6_eco_start.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# Bounds on the change: the patch is 688 cells (128 flops, 544 gates and 16 scan-enable buffers),
+# and its repair passes add some tens of buffers.
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2000
 
 [[mode]]
 name = "func"

@@ -116,5 +116,27 @@ eco-repair-sector:
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_REPAIR_RESULTS)/6_repair_start.odb
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_REPAIR_RESULTS)/6_repair_start.spef
 	for name in 6_repair_start 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(ECO_REPAIR_RESULTS)/$$name.sdc || exit 1; done
-	$(ECO_FLOW) FLOW_VARIANT=repair run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
-	$(ECO_FLOW) FLOW_VARIANT=repair SKIP_REPORT_METRICS=0 do-6_report do-gds
+	$(ECO_FLOW) FLOW_VARIANT=repair $(SECTOR_REPAIR_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_repair
+	$(ECO_FLOW) FLOW_VARIANT=repair $(SECTOR_REPAIR_SETTINGS) SKIP_REPORT_METRICS=0 do-6_report do-gds
+
+# The ECO top: the frozen top after its repair round, re-timed and merged with the ECO partition's
+# views. The partition keeps its outline, pins and abstract, so the top's database stands as it
+# is; the stage checks that the two abstracts are equal, then runs the flow's final report (its
+# parasitics and timing with the ECO partition's Liberty) and the GDS merge with the ECO
+# partition's GDS, in the repair variant of a work area of its own.
+ECO_TOP_BUILD := $(CURDIR)/build/flow/kilifi_pfe_eco
+ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results/asap7/kilifi_pfe/repair
+ECO_TOP_START ?= $(TOP_REPAIR_RESULTS)
+ECO_TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) \
+  SECTOR_STAGE=eco WORK_HOME=$(ECO_TOP_BUILD) FLOW_VARIANT=repair
+.PHONY: eco-top
+eco-top:
+	test -f $(ECO_TOP_START)/6_final.odb
+	cmp $(SECTOR_FINAL_VIEW_RESULTS)/pfe_sector.lef $(ECO_VIEW_RESULTS)/pfe_sector.lef
+	rm -rf $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(ECO_TOP_START)/6_final.odb $(ECO_TOP_RESULTS)/6_eco_start.odb
+	cp $(ECO_TOP_START)/6_final.odb $(ECO_TOP_RESULTS)/6_1_fill.odb
+	for name in 6_eco_start 6_1_fill 6_final; do cp $(ECO_TOP_START)/6_final.sdc $(ECO_TOP_RESULTS)/$$name.sdc || exit 1; done
+	$(ECO_TOP_FLOW) do-6_report do-gds

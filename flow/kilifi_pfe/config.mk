@@ -9,12 +9,16 @@ export PLATFORM = asap7
 export SKIP_REPORT_METRICS = 1
 
 # The partitions are hard macros. SECTOR_STAGE = place takes the views of the placed partition,
-# which CI places against, and final the hand-off views of the routed one, in a work area of
-# their own.
+# which CI places against, final the hand-off views of the routed one, and eco those of the
+# RCS-gate ECO partition, each in a work area of its own.
 SECTOR_STAGE ?= place
 ifeq ($(SECTOR_STAGE),final)
 SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_final_views/results/asap7/pfe_sector/base
 export WORK_HOME = $(PROJECT_ROOT)/build/flow/kilifi_pfe_final
+export ADDITIONAL_GDS = $(SECTOR_VIEWS)/6_final.gds
+else ifeq ($(SECTOR_STAGE),eco)
+SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_eco_views/results/asap7/pfe_sector/base
+export WORK_HOME = $(PROJECT_ROOT)/build/flow/kilifi_pfe_eco
 export ADDITIONAL_GDS = $(SECTOR_VIEWS)/6_final.gds
 else
 SECTOR_VIEWS := $(PROJECT_ROOT)/build/flow/sector_views/results/asap7/pfe_sector/base

@@ -1,14 +1,17 @@
-# Top repair settings. The lists name what repair does not reach, and are empty while it covers
-# every miss.
-export REPAIR_HOLD_CELL = BUFx2_ASAP7_75t_R
-export REPAIR_HOLD_PINS =
-export REPAIR_REROUTE_NETS =
-
-# Flat timing of the routed top (top run 05) missed hold at FF by 14 ps on spine paths and
-# setup at SS by 11 ps from scan_in ports into the partitions.
-export REPAIR_SETUP_SLACK_MARGIN = 10
-export REPAIR_HOLD_SLACK_MARGIN = 10
-
+# Top repair settings, given on the command line of the round's flow steps. The lists name what
+# repair does not reach, and are empty while it covers every miss.
+#
+# Flat timing of the routed top (top run 05) missed setup at SS by 11 ps from scan_in ports into
+# the partitions: setup margin 10 ps. Hold at FF was +3.5 ps in the top's sign-off and +4.0 ps
+# flat (top run 08); the hold margin of 10 ps that run 05's flat hold misses had called for put
+# 229 hold buffers on run 08, so it is 5 ps.
+#
 # Run 07's round stopped at DRT-1231 on an egress capture flop's SI pin beside a new hold buffer,
-# and again with every net within 1 um of a new cell rerouted.
-export REPAIR_PADDING_SITES = 1
+# and again with every net within 1 um of a new cell rerouted: new cells keep one site apart.
+#
+# A register 93 um from its leaf buffer had a 69 ps clock edge at TT (top run 08, limit 60 ps):
+# registers over 70 um from their leaf buffer move to the nearest leaf of the same tree, or get a
+# clock buffer of their own where no leaf lies within that distance.
+TOP_REPAIR_SETTINGS := REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R 'REPAIR_HOLD_PINS=' 'REPAIR_REROUTE_NETS=' \
+  REPAIR_SETUP_SLACK_MARGIN=10 REPAIR_HOLD_SLACK_MARGIN=5 REPAIR_PADDING_SITES=1 \
+  REPAIR_CLOCK_SINK_UM=70 REPAIR_CLOCK_SINK_CELL=BUFx4_ASAP7_75t_L

@@ -107,7 +107,7 @@ repair-top: final-top
 	$(MAKE) $(TOP_REPAIR_RESULTS)/6_final.odb
 
 $(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/repair.tcl flow/kilifi_pfe/repair.mk
-	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_REPAIR_RESULTS))
+	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_SETTINGS))
 
 # timing of a stage of the final top at each corner
 TOP_FINAL_STAGE ?= 6_final

@@ -44,6 +44,74 @@ if {[info exists ::env(MAX_WIRE_LENGTH_UM)]} {
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_SLACK_MARGIN) -verbose
 
+# A register far from its leaf buffer gets a slow clock edge (top run 08: 69 ps at TT, 93 um
+# from the buffer). Such a register moves to the nearest leaf buffer of the same tree, whose
+# latency the tree builder balanced with the first one, or where no leaf lies near enough, gets
+# a clock buffer of its own beside it. REPAIR_CLOCK_SINK_UM gives the distance. Clock gates and
+# partition clock pins keep their leaves, since the partitions' clock balance rests on them.
+set clock_nets {}
+if {$::env(REPAIR_CLOCK_SINK_UM) > 0} {
+    set limit [expr {$::env(REPAIR_CLOCK_SINK_UM) * [$block getDbUnitsPerMicron]}]
+    set sink_master [[ord::get_db] findMaster $::env(REPAIR_CLOCK_SINK_CELL)]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} {
+            dict lappend leaves $tree $inst
+        }
+    }
+    set index 0
+    dict for {tree buffers} $leaves {
+        foreach buffer $buffers {
+            set net [[$buffer findITerm Y] getNet]
+            lassign [$buffer getLocation] bx by
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[$term isOutputSignal] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+                    continue
+                }
+                lassign [$inst getLocation] x y
+                if {abs($x - $bx) + abs($y - $by) <= $limit} {
+                    continue
+                }
+                set nearest NULL
+                set best $limit
+                foreach other $buffers {
+                    lassign [$other getLocation] ox oy
+                    set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                    if {$other ne $buffer && $distance < $best} {
+                        set nearest $other
+                        set best $distance
+                    }
+                }
+                $term disconnect
+                dict set clock_nets [$net getName] $net
+                if {$nearest ne "NULL"} {
+                    set target [[$nearest findITerm Y] getNet]
+                    utl::info FLW 788 [format "%s moved from %s to %s, %.1f um away." [$inst getName] \
+                        [$buffer getName] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+                } else {
+                    set local [odb::dbInst_create $block $sink_master repair_clock_$index]
+                    set target [odb::dbNet_create $block repair_clock_${index}_net]
+                    $target setSigType CLOCK
+                    foreach pin [$local getITerms] {
+                        if {[$pin isInputSignal]} {
+                            $pin connect $net
+                        } elseif {[$pin isOutputSignal]} {
+                            $pin connect $target
+                        }
+                    }
+                    $local setLocation $x $y
+                    $local setPlacementStatus PLACED
+                    utl::info FLW 787 "[$inst getName] gets clock buffer repair_clock_$index on [$buffer getName], no other leaf of its tree within the limit."
+                    incr index
+                }
+                $term connect $target
+                dict set clock_nets [$target getName] $target
+            }
+        }
+    }
+}
+
 # Only new and resized cells may move, so the rest are locked around legalization.
 set changed {}
 set unchanged {}
@@ -84,6 +152,9 @@ foreach inst $changed {
         }
     }
 }
+dict for {name net} $clock_nets {
+    dict set dirty $name $net
+}
 foreach net_name $::env(REPAIR_REROUTE_NETS) {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
@@ -118,8 +189,12 @@ for {set attempt 1} {1} {incr attempt} {
     global_route -start_incremental
     set count 0
     foreach {match pin_name} $pins {
-        set inst_name [string map [list "\\" ""] [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+        # The log gives the name as the database holds it, brackets escaped.
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
         set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map [list "\\" ""] $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "DRT-1231 names $pin_name, whose cell is not in the database"
         }
