@@ -16,3 +16,17 @@ picture-layout-top:
 picture-layout-sector:
 	mkdir -p $(PICTURE_DIR)
 	$(PICTURE_LAYOUT) $(PICTURE_DIR)/pfe_sector-layout.png $(PICTURE_SECTOR_ODB)
+
+# Drop maps of the top's supply nets from a sign-off run's ir check (spine cells; the partitions'
+# own drop is in their sign-off). IR_RUN is the run's --out folder.
+IR_RUN ?= build/signoff_top
+.PHONY: ir-maps ir-maps-detects
+ir-maps:
+	mkdir -p $(PICTURE_DIR)
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VDD.voltage.csv 0.7 $(PICTURE_DIR)/kilifi_pfe-ir-vdd.png
+	python3 scripts/ir_map.py $(IR_RUN)/ir/VSS.voltage.csv 0 $(PICTURE_DIR)/kilifi_pfe-ir-vss.png
+
+# The map must refuse a file without the voltage columns.
+ir-maps-detects:
+	! python3 scripts/ir_map.py tests/cases/ir/no_columns.csv 0.7 build/ir_map_detects.png 2> build/ir_map_detects.log
+	grep "ir_map: FAIL: .* has no column" build/ir_map_detects.log

@@ -59,7 +59,10 @@ start_signoff function_top signoff/kilifi_pfe.toml --only lock,design,bench,cove
 wait
 
 # Stage 2: the top's placement against the placed partition, with the partition's own
-# checks beside it. They read the placed partition only.
+# checks beside it. They read the placed partition only. Beside them, the RCS-gate ECO's copy of
+# the tree is made, and its model tests and partition bench run on it.
+start eco_function bash -c 'make eco-tree && python3 build/eco/tree/tests/test_model.py &&
+  signoff run signoff/pfe_sector_eco.toml --only lock,design,bench -j 2 --out build/ci/eco_function'
 if [ "$(cat build/ci/flow_sector_place.rc)" = 0 ]; then
   start early_top make early-top TOP_CORES=8
   (
@@ -80,10 +83,11 @@ if [ "$(cat build/ci/flow_sector_place.rc)" = 0 ]; then
   start vt_share_detects make vt-share-detects
   wait
 fi
+wait
 
 report own_tests function_sector function_top flow_sector_place placed_check placed_check_detects \
   floorplan_check floorplan_check_detects early_sector early_top vt_share scan_sector scan_sector_detects \
-  scan_top vt_share_detects
+  scan_top vt_share_detects eco_function
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

@@ -41,6 +41,8 @@ reject ingress_rejects_queued_word 'FAIL: 4 sectors over 10 cycles' \
 run fourstate env OUT="$OUT/fourstate" tests/fourstate/run.sh
 reject fourstate_rejects_missing_reset 'cycles with an unknown control output' \
   env OUT="$OUT/fourstate_no_reset" CASE=tests/cases/fourstate/no_reset.hex tests/fourstate/run.sh
+reject ir_map_rejects_missing_columns 'has no column' \
+  python3 scripts/ir_map.py tests/cases/ir/no_columns.csv 0.7 "$OUT/ir_map_bad.png"
 
 grep -h "^ingress_cycles" "$OUT/ingress.log" 2>/dev/null
 echo "$passed passed, $failed failed"

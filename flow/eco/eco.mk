@@ -124,7 +124,9 @@ eco-repair-sector:
 # views. The partition keeps its outline, pins and abstract, so the top's database stands as it
 # is; the stage checks that the two abstracts are equal, then runs the flow's final report (its
 # parasitics and timing with the ECO partition's Liberty) and the GDS merge with the ECO
-# partition's GDS, in the repair variant of a work area of its own.
+# partition's GDS, in the repair variant of a work area of its own. The frozen top's DEF is kept
+# as the start of the sign-off's [frozen] comparison, which refuses a start database that equals
+# the final one.
 ECO_TOP_BUILD := $(CURDIR)/build/flow/kilifi_pfe_eco
 ECO_TOP_RESULTS := $(ECO_TOP_BUILD)/results/asap7/kilifi_pfe/repair
 ECO_TOP_START ?= $(TOP_REPAIR_RESULTS)
@@ -137,6 +139,12 @@ eco-top:
 	rm -rf $(ECO_TOP_RESULTS)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_TOP_START)/6_final.odb $(ECO_TOP_RESULTS)/6_eco_start.odb
+	cp $(ECO_TOP_START)/6_final.def $(ECO_TOP_RESULTS)/6_eco_start.def
 	cp $(ECO_TOP_START)/6_final.odb $(ECO_TOP_RESULTS)/6_1_fill.odb
 	for name in 6_eco_start 6_1_fill 6_final; do cp $(ECO_TOP_START)/6_final.sdc $(ECO_TOP_RESULTS)/$$name.sdc || exit 1; done
 	$(ECO_TOP_FLOW) do-6_report do-gds
+	if cmp -s $(ECO_TOP_RESULTS)/6_eco_start.odb $(ECO_TOP_RESULTS)/6_final.odb; then \
+	  echo "eco-top: the ECO top's database equals the frozen top's, byte for byte"; \
+	else \
+	  echo "eco-top: the ECO top's database differs from the frozen top's"; \
+	fi
