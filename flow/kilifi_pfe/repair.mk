@@ -12,6 +12,10 @@
 # A register 93 um from its leaf buffer had a 69 ps clock edge at TT (top run 08, limit 60 ps):
 # registers over 70 um from their leaf buffer move to the nearest leaf of the same tree, or get a
 # clock buffer of their own where no leaf lies within that distance.
-TOP_REPAIR_SETTINGS := REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R 'REPAIR_HOLD_PINS=' 'REPAIR_REROUTE_NETS=' \
+# The project's constraints are read again on the extracted parasitics, so that the port budgets
+# count from the pin that sign-off finds nearest the mean arrival (top run 08: the flow's SDC
+# named another one, and the round saw npu_ready's paths 6 ps better than sign-off did).
+TOP_REPAIR_SETTINGS := 'REPAIR_SDC_FILES=$(CURDIR)/constraints/kilifi_pfe/flow.sdc $(CURDIR)/constraints/kilifi_pfe/scan.sdc' \
+  REPAIR_HOLD_CELL=BUFx2_ASAP7_75t_R 'REPAIR_HOLD_PINS=' 'REPAIR_REROUTE_NETS=' \
   REPAIR_SETUP_SLACK_MARGIN=10 REPAIR_HOLD_SLACK_MARGIN=5 REPAIR_PADDING_SITES=1 \
   REPAIR_CLOCK_SINK_UM=70 REPAIR_CLOCK_SINK_CELL=BUFx4_ASAP7_75t_L

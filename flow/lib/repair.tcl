@@ -13,6 +13,22 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_repair_start.spef
 }
 
+# The flow's SDC names the port budgets' reference pin as the clock tree step found it, on
+# placement parasitics. Sign-off finds the pin nearest the mean arrival on the extracted layout,
+# which in top run 08 was another pin, with a later arrival: the round saw npu_ready's paths at
+# +4.1 ps while sign-off had them at -1.9 ps, and after the round at -10.1 ps. REPAIR_SDC_FILES
+# names the project's constraints, read again here on the extracted parasitics, so that the
+# budgets count from the same pin as sign-off's.
+if {[info exists ::env(REPAIR_SDC_FILES)] && [llength $::env(REPAIR_SDC_FILES)]} {
+    set ::clock_tree_built 1
+    foreach sdc $::env(REPAIR_SDC_FILES) {
+        source $sdc
+    }
+    set_propagated_clock [all_clocks]
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # cells as routed
 array set start_master {}
 array set start_place {}
