@@ -38,15 +38,15 @@ route-sector: cts-sector
 final-sector: route-sector
 	$(SECTOR_FLOW) finish
 
-# Repair round on a routed database: flow command, the flow's results, the repair variant's
-# results, the round's settings
+# Repair round on a routed database: flow command, the start's results, the round's results, the
+# round's settings, and the round's flow variant (repair if left out)
 define repair-round
 mkdir -p $(3)
 cp $(2)/6_final.odb $(3)/6_repair_start.odb
 cp $(2)/6_final.spef $(3)/6_repair_start.spef
 for name in 6_repair_start 6_1_fill 6_final; do cp $(2)/6_final.sdc $(3)/$$name.sdc || exit 1; done
-$(1) FLOW_VARIANT=repair $(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
-$(1) FLOW_VARIANT=repair $(4) do-6_report do-gds
+$(1) FLOW_VARIANT=$(or $(5),repair) $(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
+$(1) FLOW_VARIANT=$(or $(5),repair) $(4) do-6_report do-gds
 endef
 
 # Repair round on the routed partition: timing repair on its extracted parasitics, with the hold

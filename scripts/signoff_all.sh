@@ -13,7 +13,11 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# SIGNOFF_ALL_FROM=checks starts at the sign-off runs of the top and the ECO top and the checks
+# after them, on the databases already built, in a folder of its own.
+from=${SIGNOFF_ALL_FROM:-build}
 out=build/signoff_all
+[ "$from" = checks ] && out=build/signoff_all_checks
 rm -rf "$out"
 mkdir -p "$out"
 flags=${SIGNOFF_FLAGS:-}
@@ -120,7 +124,14 @@ passed_step() {
   [ -f "$out/$1.result" ] && grep -q '^PASS' "$out/$1.result"
 }
 
-if step partition_gds "" make views-sector NUM_CORES=8; then
+if [ "$from" = checks ]; then
+  order=(signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final
+    eco_top_gds signoff_eco_top eco_changes eco_floorplan scan_eco_partition
+    flat_timing_eco idle_power_eco vt_share_eco placed_final_eco own_tests)
+  lane_top_checks &
+  lane_eco_top &
+  wait
+elif step partition_gds "" make views-sector NUM_CORES=8; then
   lane_top &
   lane_partition &
   lane_eco_partition &

@@ -98,16 +98,24 @@ route-top-final: cts-top-final
 final-top: route-top-final
 	$(TOP_FINAL_FLOW) finish
 
-# Repair round on the routed top, as for the partition, then the final report and merged GDS of
-# the repair variant
+# Repair rounds on the routed top, as for the partition, each followed by the final report and
+# merged GDS of its variant. The first round's timing repair sees the nets that its own
+# repair_design buffers only as estimates: on top run 08 a load-splitting buffer on the fanout of
+# npu_ready looked 23 ps early and was 10 ps late once routed. A second round on the extracted
+# parasitics of the first one's result sees such paths as sign-off does. The second round's
+# variant, repair, is the top's final database.
 include flow/kilifi_pfe/repair.mk
+TOP_REPAIR1_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/repair_1
 TOP_REPAIR_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/repair
 .PHONY: repair-top
 repair-top: final-top
 	$(MAKE) $(TOP_REPAIR_RESULTS)/6_final.odb
 
-$(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/repair.tcl flow/kilifi_pfe/repair.mk
-	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_SETTINGS))
+$(TOP_REPAIR1_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/repair.tcl flow/kilifi_pfe/repair.mk
+	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_REPAIR1_RESULTS),$(TOP_REPAIR_SETTINGS),repair_1)
+
+$(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR1_RESULTS)/6_final.odb
+	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_REPAIR1_RESULTS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_SETTINGS),repair)
 
 # timing of a stage of the final top at each corner
 TOP_FINAL_STAGE ?= 6_final
