@@ -120,19 +120,24 @@ instance        skew at FF     worst hold in
 Final-run figures
 ~~~~~~~~~~~~~~~~~
 
-**To be filled.** No final run of either design exists yet. This table is filled from the runs that sign off each design, with the run's name beside every figure. No entry may be copied from an earlier run.
+From the end-to-end ``make signoff`` run (record ``runs/signoff-e2e.rst``): the frozen partition
+(identical to partition run 05), the top after its second repair round, the ECO partition (ECO
+run 01) and the ECO top, which is the frozen top's database with the ECO partition's views.
 
-=================================================  =============  ===========  =============  ===========
-figure                                             frozen run     frozen       ECO run        ECO
-=================================================  =============  ===========  =============  ===========
-partition clock arrival at SS, TT, FF              not yet run                 not yet run
-top clock arrival at SS, TT, FF                    not yet run                 not yet run
-worst skew at FF into a partition (budget 40 ps)   not yet run                 not yet run
-worst boundary hold at FF, flat                    not yet run                 not yet run
-worst boundary setup at SS, flat                   not yet run                 not yet run
-static IR drop, partition (share 1%)               not yet run                 not yet run
-static IR drop, top (share 2%)                     not yet run                 not yet run
-=================================================  =============  ===========  =============  ===========
+=================================================  ========================  ========================
+figure                                             frozen                    ECO
+=================================================  ========================  ========================
+partition clock arrival at SS, TT, FF              241, 181, 147 ps          246, 184, 149 ps
+top clock arrival at SS, TT, FF                    581, 434, 353 ps          581, 434, 353 ps
+worst skew at FF into a partition (budget 40 ps)   35.1 ps (``u_sector_0``)  not yet run
+worst boundary hold at FF, flat                    44.0 ps (func)            not yet run
+worst boundary setup at SS, flat                   180.6 ps (func)           not yet run
+static IR drop, partition (share 1%)               0.39%                     0.39%
+static IR drop, top (share 2%)                     1.82% (estimate)          1.82% (estimate)
+=================================================  ========================  ========================
+
+The ECO partition's clock comes 4.4 ps later at SS than the frozen one's, from the new flops on its
+tree; the top was not changed for it.
 
 Power
 -----

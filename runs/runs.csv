@@ -27,3 +27,7 @@ kilifi_pfe-06,top,route,+26.4,0,+8.2,0,0,,41f56ea,grid 1.6/5.4 on M8 and M9; hol
 kilifi_pfe-07,top,route,+5.1,0,+8.3,0,0,,d6632e0,chains by clock net: hold buffers 2029+1155+1377; repair round stopped at DRT-1231; base sign-off: setup -6.6 ps and slew 44 pins at FF
 kilifi_pfe-08,top,signoff,-1.9,,+4.0,0,,,19a163c,grid M7 5.4 M8 1.8/5.6 M9 4.0/10; repair round stopped at DRT-1231; base judged: IR passes; setup -1.9 ps npu_ready; clock slew 69.2 ps at TT on one pin
 kilifi_pfe-08,top,flat,-6.7,,+4.0,,,,19a163c,base with partition run 05: every boundary met in func shift capture; skew into partitions 16.9 to 37.6 ps at FF
+kilifi_pfe-08,top,repair,-10.1,,,0,,,05a231d,first repair round: DRT-1231 retry routed clean; ECO top sign-off on it: setup -10.1 ps npu_ready (round's SDC reference pin) and clock slew 67.2 ps
+pfe_sector_eco-01,partition,signoff,+6.5,0,+10.0,0,0,4785,05a231d,ECO on partition run 05's database: 751 cells added 1 removed 1325 nets rerouted; 29 checks passed and record missing; SIGNOFF PASS in the end-to-end run
+e2e,partition,signoff,+12.0,0,+10.0,0,0,4679,05a231d,make signoff from a clean checkout: partition rebuilt bit for bit as run 05; SIGNOFF PASS
+e2e,top,signoff,+10.8,0,+4.8,0,0,6437,00fae02,two repair rounds (second by hand); SIGNOFF PASS; flat +7.3 ps setup +5.1 ps hold

@@ -4,18 +4,35 @@ kilifi_pfe,bench_idle_end_ns,27983.3
 kilifi_pfe,bench_idle_start_ns,25163.3
 kilifi_pfe,bench_load_end_ns,24975.3
 kilifi_pfe,bench_load_start_ns,292.81
-kilifi_pfe,cell_area_um2,6431.72
+kilifi_pfe,cell_area_um2,6437.03
 kilifi_pfe,core_area_um2,119129
 kilifi_pfe,die_area_um2,120639
 kilifi_pfe,excepted_endpoints,0
 kilifi_pfe,exceptions,7
-kilifi_pfe,hold_slack_ns,0.00349
+kilifi_pfe,hold_slack_ns,0.004835
 kilifi_pfe,period_ns,0.94
-kilifi_pfe,power_mw,354.388
-kilifi_pfe,setup_slack_ns,-0.001922
+kilifi_pfe,power_mw,354.393
+kilifi_pfe,setup_slack_ns,0.010769
 kilifi_pfe,synth_cells,39307
 kilifi_pfe,timed_endpoints,49797
-kilifi_pfe,wire_length_um,309039
+kilifi_pfe,wire_length_um,309168
+kilifi_pfe_eco,bench_grid_out_cycles,18061
+kilifi_pfe_eco,bench_idle_end_ns,27983.3
+kilifi_pfe_eco,bench_idle_start_ns,25163.3
+kilifi_pfe_eco,bench_load_end_ns,24975.3
+kilifi_pfe_eco,bench_load_start_ns,292.81
+kilifi_pfe_eco,cell_area_um2,6437.03
+kilifi_pfe_eco,core_area_um2,119129
+kilifi_pfe_eco,die_area_um2,120639
+kilifi_pfe_eco,excepted_endpoints,0
+kilifi_pfe_eco,exceptions,7
+kilifi_pfe_eco,hold_slack_ns,0.002347
+kilifi_pfe_eco,period_ns,0.94
+kilifi_pfe_eco,power_mw,355.096
+kilifi_pfe_eco,setup_slack_ns,0.010769
+kilifi_pfe_eco,synth_cells,39307
+kilifi_pfe_eco,timed_endpoints,49797
+kilifi_pfe_eco,wire_length_um,309168
 pfe_sector,bench_encode_cycles,16446
 pfe_sector,bench_point_cycles,8
 pfe_sector,bench_scatter_interval_cycles,2
@@ -31,3 +48,18 @@ pfe_sector,setup_slack_ns,0.012049
 pfe_sector,synth_cells,32592
 pfe_sector,timed_endpoints,32130
 pfe_sector,wire_length_um,181208
+pfe_sector_eco,bench_encode_cycles,15271
+pfe_sector_eco,bench_point_cycles,8
+pfe_sector_eco,bench_scatter_interval_cycles,2
+pfe_sector_eco,cell_area_um2,4785.01
+pfe_sector_eco,core_area_um2,24971.2
+pfe_sector_eco,die_area_um2,25663.4
+pfe_sector_eco,excepted_endpoints,0
+pfe_sector_eco,exceptions,6
+pfe_sector_eco,hold_slack_ns,0.010027
+pfe_sector_eco,period_ns,0.94
+pfe_sector_eco,power_mw,86.3552
+pfe_sector_eco,setup_slack_ns,0.006521
+pfe_sector_eco,synth_cells,33645
+pfe_sector_eco,timed_endpoints,32898
+pfe_sector_eco,wire_length_um,200088

@@ -1,67 +1,71 @@
 # Kilifi-PFE
 
-Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros.
+Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The RTL is frozen; the RCS-gate change is made on the frozen partition's routed database as an ECO.
 
 ![Routed top kilifi_pfe (top run 08): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
 
-The partition is signed off: `signoff run signoff/pfe_sector.toml` ends SIGNOFF PASS, 29 checks, on its routed database after its repair round (partition run 05). The top is routed to GDS against that partition's final views (top run 08). Its sign-off on the database before its repair round passes IR drop (1.82%), the partition abstract, every scan port, DRC, LVS and the function checks, and misses setup by 1.9 ps on one input path and clock slew at TT on one pin. The repair round that would fix the first stopped in detailed routing twice. Both misses stand in `signoff/pending`. The RTL is frozen. The RCS-gate change is planned, reviewed and patched, and its ECO on the partition's database is scripted, but neither level has been signed off with it.
+Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with. Release 1.0 has not been made.
 
 ## Targets
 
-Partition figures are from partition run 05 (commit `41f56ea`, with `flow/lib/repair.tcl` as in that commit), top figures from top run 08 (commit `19a163c`, judged before its repair round), and the own checks were run on those two databases. Each run is recorded in `runs/`. Figures that rest on the typical-only fakeram views (power, IR drop, SRAM timing) are estimates.
+Figures name their run. The end-to-end run is `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`, started at commit `05a231d`); partition run 05 and ECO run 01 are its partition and ECO partition, which it rebuilt exactly. Figures that rest on the typical-only fakeram views (power, IR drop, SRAM timing) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks | partition run 05 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 24 passed; on the design only setup (-1.9 ps) and clock slew at TT, the other four on records since brought up to date (see `runs/kilifi_pfe-08-signoff.rst`) | top run 08, before its repair round |
-| setup at SS with OCV, partition | 940 ps, WNS >= 0 | +12.0 ps | partition run 05 |
-| hold at FF, partition | >= 0 | +10.0 ps | partition run 05 |
-| setup at SS, top (partition as its view) | WNS >= 0 | -1.9 ps, `npu_ready` to `u_merge.skid_data[101]`, 3 endpoints (open) | top run 08 |
-| flat timing, both levels extracted, func, shift and capture | >= 0 | setup -6.7 ps on the same `npu_ready` path (open), every other path met; hold +4.0 ps; boundary at least +181.0 ps setup, +44.4 ps hold (func), +31.0 ps hold (shift) | `make flat-timing`, top run 08 |
-| clock skew into the partitions, flat, FF | 15 ps aim, 40 ps budget | 16.9 to 37.6 ps | `make flat-timing`, top run 08 |
-| clock slew | 60 ps | 69.2 ps at TT on `u_egress_0.capture_valid` (open), SS and FF met | top run 08 |
+| sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock and record N/A in that checkout); 29 checks in partition run 05 | end-to-end run (= partition run 05) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock, frozen, record N/A) | end-to-end run, after the top's second repair round |
+| sign-off, ECO partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks; outline, pins and pin order kept, macros unmoved (floorplan check) | end-to-end run (= ECO run 01) |
+| sign-off, ECO top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `[frozen]` against the frozen top: ports, netlist, placement, clock tree, pins and pin order unchanged; setup +10.8 ps, hold +2.3 ps, IR 1.82% | end-to-end run |
+| setup at SS with OCV, partition / ECO partition | WNS >= 0 | +12.0 ps / +6.5 ps | end-to-end run |
+| hold at FF, partition / ECO partition | >= 0 | +10.0 ps / +10.0 ps | end-to-end run |
+| setup at SS / hold at FF, top (partition as its view) | >= 0 | +10.8 ps / +4.8 ps | end-to-end run |
+| flat timing, both levels extracted, func, shift and capture | >= 0 | setup +7.3 ps (`npu_ready` to the merge's skid register), hold +5.1 ps; boundary at least +180.6 ps setup and +44.0 ps hold (func), +32.6 ps hold (shift) | `make flat-timing`, end-to-end run |
+| clock skew into the partitions, flat, FF | 15 ps aim, 40 ps budget | 4.9 to 35.1 ps | `make flat-timing`, end-to-end run |
+| clock slew at TT | 60 ps | 51.6 ps worst (69.2 ps before the far flop got its own clock buffer) | end-to-end run |
+| port skew, top | 47 ps | 29.5 ps | end-to-end run |
 | full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench |
-| scatter rate, back-to-back same-word and same-cell hits | 2 cycles a point | 2.00 | partition bench, `same_word`, `same_cell` |
+| scatter rate, back-to-back same-word and same-cell hits | 2 cycles a point | 2.00, also with gated detections among them (ECO) | partition bench, `same_word`, `same_cell`, `gated_merge` |
 | ingress capture to partition port register | 10 cycles | 8 (SE, SW), 9 (NE, NW) | `tests/ingress` probe |
 | encode of a full partition at C = 2 | about 16,400 cycles | 16,446 | partition bench, `encode` |
-| partition die area (goal) | 25,664 um2 | 25,663 um2 | partition run 05 |
-| partition utilization | 53% at the floorplan | 53.0%, 54.4% routed | partition run 05 |
-| SLVT share | 28% | 5.9% partition, 3.5% top, 5.2% flat (runs 04 and 05; not run again) | `make vt-share-final` |
-| idle standard-cell power | 15% of full load | 2.80% (2.01 of 71.84 mW, estimate) | `make -f tests/power/power.mk idle-power`, top run 08 with partition run 05 |
-| static IR drop, partition | 1% | 0.39% (2.7 mV) | partition run 05 |
-| static IR drop, top | 2% | 1.82% (12.7 mV, estimate), 6.32% in top run 05 | top run 08 |
-| hold buffers at the top | none | 4,496 (2,105 scan links, 1,561 boundary receivers), 7,949 in top run 05 | `make hold-buffers`, top run 08 |
-| partition power, encode workload at TT | none | 86.2 mW, 69.9 mW of it in the SRAMs (estimate) | partition run 05 |
-| cells at synthesis | under the limits' size ceiling | partition 32,592, top 39,307 | partition run 05, top run 08 |
-| scan chains | 16 per partition, 8 at the top | 16 of 310 to 311 flops in each partition, 8 at the top | scan shift simulation (last on runs 04 and 05) |
-| testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, partition run 05, top run 08 |
+| partition die area (goal) | 25,664 um2 | 25,663 um2, frozen and ECO | end-to-end run |
+| static IR drop, partition | 1% | 0.39% (2.7 mV), frozen and ECO | end-to-end run |
+| static IR drop, top | 2% | 1.82% VSS, 1.77% VDD (12.7 mV, estimate; drop maps `runs/kilifi_pfe-ir-vdd.png`, `-vss.png`) | end-to-end run |
+| SLVT share | 28% | not run again on these databases (5.9% partition, 3.5% top, 5.2% flat in runs 04 and 05); the run of the check was still going when these figures were taken | `make vt-share-final`, end-to-end run |
+| idle standard-cell power | 15% of full load | 2.80% (2.01 of 71.84 mW, estimate) in top run 08 with partition run 05; on the end-to-end run the check was still running when these figures were taken | `make -f tests/power/power.mk idle-power`, end-to-end run |
+| hold buffers at the top | none | 4,496 (2,105 scan links, 1,561 boundary receivers) in top run 08; not yet counted on the end-to-end run | `make hold-buffers`, end-to-end run |
+| power, workload at TT | none | partition 86.2 mW, ECO partition 86.4 mW, top 354.4 mW, 344.7 mW of it in the partitions (estimates) | end-to-end run |
+| cells | under the limits' size ceiling | partition 32,592 and ECO 33,645 at synthesis; top 39,307 at synthesis, 44,041 placed, 151,706 with the partitions | end-to-end run |
+| scan chains | 16 per partition, 8 at the top | every chain shifts: 16 of 310 to 311 flops in the partition, the top's chains and links | scan shift simulation, end-to-end run |
+| testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, end-to-end run |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage` |
-| CI | about 20 minutes | 15 passed in 15.2 minutes | `.ci/run` on a clean clone with an empty HOME |
+| RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, `runs/pfe_sector_eco-01.rst` |
+| CI | about 20 minutes | 15 passed in 15.2 minutes (commit `1901ef3`); not run again on the last commit | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's 39,307 cells down by unit.
 
 ## Closed
 
-- Partition: repair round with the flow's cell list (no delay cells), views written one corner a session, SIGNOFF PASS in every mode at SS, TT and FF (partition run 05).
-- Top, built against the partition's final views, with its work area cleared when their content changes: current abstract, a supply grid sized from IR trials of sign-off's own check (M7 at 5.4 um, M8 1.8 um at 5.6 um, M9 4 um at 10 um) that passes the 2% limit, long wires split, scan ports met, chains stitched one clock net after the other (scan-link hold buffers from 5,532 to 2,105), partition clocks aligned with the middle of their stations' arrivals (skew into `u_sector_2` at FF from 44.9 to 22.8 ps).
-- The flat-timing miss from `scan_in`: the partition's old repair round had put a delay cell behind the pin, driven by the top over 150 um with a 208 ps edge, while the partition's view holds the pin's setup as one number taken with a sharp edge. The cell list and the split wire removed it.
-- Flat timing in func, shift and capture, with boundary slack per partition and direction.
-- Idle power: the errors in the flat simulation came from the check's own flop models, which raced with the testbench. The check passes at 2.80% and fails on any bench error.
-- Hold-buffer census by class (`make hold-buffers`), seen to fail on a bad input.
-- The repair round is named `repair` (`make repair-sector`, `make repair-top`), so that ECO names only the RCS-gate change.
-- CI runs its independent steps side by side.
-- RCS-gate ECO: specification and interface sections, a review of its plan (rows R11 to R13 of the design review), patches for the model, RTL, testbench and case generator in `eco/`, ten bench cases that pass on the patched RTL and fail on the frozen one (partition function sign-off of the patched copy: design, bench, coverage 100%, mutants 90%), integration notes, and the hand-off target `make handoff`.
+- Partition: repair round with the flow's cell list (no delay cells), views written one corner a session, SIGNOFF PASS in every mode at SS, TT and FF (partition run 05), rebuilt bit for bit (netlist, abstract, timing views) by the end-to-end run.
+- RCS-gate ECO on the partition: specification and interface sections, a review of its plan (rows R11 to R13 of the design review), patches for the model, RTL, testbench and case generator in `eco/`, ten bench cases that pass on the patched RTL and fail on the frozen one, the ECO stage on the routed database (`flow/eco/`), its changed instances by unit (`runs/pfe_sector_eco-01.rst`), and SIGNOFF PASS for `pfe_sector_eco` with outline, pins and pin order kept and the macros at the frozen floorplan's places (floorplan check).
+- Top, built against the partition's final views, with its work area cleared when their content changes: current abstract, a supply grid sized from IR trials of sign-off's own check (M7 at 5.4 um, M8 1.8 um at 5.6 um, M9 4 um at 10 um) that passes the 2% limit, long wires split, scan ports met, chains stitched one clock net after the other, partition clocks aligned with the middle of their stations' arrivals.
+- The repair round's stops at DRT-1231: the round reroutes the nets of the cell that the router names and routes again (top run 08 and the end-to-end run: clean after one retry).
+- The repair rounds' settings reach only their own level. They had been exported to every make step, so the top's margins had overridden the partition's; partition run 05's round ran with the top's margins, which are now the partition's own.
+- The flat-timing miss from `scan_in` and the idle-power errors (check's own flop models racing the bench), as recorded in `runs/kilifi_pfe-08-signoff.rst`.
+- Hold-buffer census by class (`make hold-buffers`), drop maps of the top's IR (`make ir-maps`), placement checks on the routed databases (`make placed-check-final`), each seen to fail on a bad input.
+- `make signoff` builds both levels and the ECO in parallel lanes at pinned thread counts, runs the four sign-off runs and the own checks, and prints a timeline.
+- CI runs its independent steps side by side, and also makes the ECO's copy of the tree and runs its model tests and partition bench.
 
 ## Open
 
-- Top setup at SS: -1.9 ps on `npu_ready` into the merge's skid register (flat: -6.7 ps). The repair round stopped in detailed routing at DRT-1231 in top runs 07 and 08; it now reroutes the nets of the cell the router names and tries again. That recovery has not yet run to the end: its first try stopped on a name it could not look up, since fixed and not run again.
-- Top clock slew at TT: 69.2 ps on one clock pin (limit 60 ps).
-- `make signoff` has not been run end to end from a clean checkout; its stages were run one by one.
-- RCS-gate ECO: the ECO stage on the partition's database (`flow/eco/`) has run, but the ECO partition and the ECO top are not signed off, `make handoff-eco` and release 1.0 are not done.
+- Release 1.0: no `make signoff` has yet run as one commit from start to end with `--release`. The end-to-end run had its checkout moved three times, its second repair round started by hand, 14 threads instead of 8 for that round, and `--record` in place of `--release`. Its figures are now in `runs/signoff.csv`, which a release run compares with.
+- The ECO top is the frozen top, byte for byte, with the ECO partition's views; it was not repaired, since nothing at the top needed it. Its `[frozen]` comparison starts from the frozen top's DEF, since sign-off refuses a start database equal to the final one, and so does not keep the outline (a DEF gives the core as the span of the spine's rows); the placement check reports both areas.
+- In the run's checkout, sign-off's `lock` check said N/A (nothing to compare with there). In the project's own checkout it passes on the same files.
+- Top bench: no top-level test configures RCS thresholds; the ECO top's bench runs the frozen cases, in which every detection is kept.
+- Four-state simulation and the ingress probe run on the RTL, not on the routed netlists.
+- The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
-- The boundary receivers keep 1,561 hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
-- SLVT share and scan shift were not run again on runs 05 and 08.
-- The testbench harness of the two benches shares about 50 lines, the four-state and ingress probe benches share their first 36 lines, and the three SRAM models have the same shape.
+- The boundary receivers keep their hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
+- Shared lines that `duplicates` reports: the testbench harness of the two benches (about 50 lines), the first 36 lines of the four-state and ingress probe benches, the three SRAM models, repeated case blocks in the case generator, port-list shapes in the partition RTL, the two levels' flow settings and the idle-power SRAM models.
 
 ## Using it
 
@@ -69,16 +73,18 @@ The project needs the machine's tools: `signoff` (the project's sign-off), OpenR
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: own checks, function sign-off at both levels, partition and top flow through placement, placed, floorplan, early, SLVT and scan checks (`.ci/run` calls it) |
-| `make signoff` | both levels from RTL to GDS with their repair rounds, both sign-off runs and the own checks on the routed databases |
+| `make ci` | the test command: own checks, function sign-off at both levels, the ECO's model tests and bench, partition and top flow through placement, placed, floorplan, early, SLVT and scan checks (`.ci/run` calls it) |
+| `make signoff` | both levels and the ECO from RTL to GDS with their repair rounds, the four sign-off runs and the own checks on the routed databases (`SIGNOFF_FLAGS=--release` for a release) |
 | `make repair-sector views-sector` | the partition to GDS, its repair round and its hand-off views |
-| `make repair-top` | the top to GDS against those views, with its repair round |
+| `make repair-top` | the top to GDS against those views, with its two repair rounds |
+| `make eco-sector eco-repair-sector eco-views-sector` | the RCS-gate ECO on the partition's routed database, its repair round and views |
+| `make eco-top` | the ECO top: the frozen top with the ECO partition's views and GDS |
 | `make flat-timing` | flat timing of the routed top with the partition's netlist and SPEF in every instance, in every mode |
 | `make hold-buffers` | hold buffers of the routed top and partition by class |
-| `make handoff` | the hand-off views of both levels, and the SDC of each level by mode |
-| `make pictures` | the layout pictures in `runs/` |
+| `make handoff`, `make handoff-eco` | the hand-off views of both levels, and the SDC of each level by mode |
+| `make pictures`, `make ir-maps` | the layout pictures and the top's drop maps in `runs/` |
 | `make -f tests/power/power.mk idle-power` | idle power from gate-level activity of the flat netlist |
-| `signoff run signoff/pfe_sector.toml --only design,bench` | the partition testbench (likewise `signoff/kilifi_pfe.toml`) |
+| `signoff run signoff/pfe_sector.toml --only design,bench` | the partition testbench (likewise `signoff/kilifi_pfe.toml`; the ECO's configurations need `make eco-tree` first) |
 
 ## Layout of the repository
 
@@ -92,5 +98,5 @@ The project needs the machine's tools: `signoff` (the project's sign-off), OpenR
 | `tb/`, `tests/` | testbenches, generated test cases and the project's own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and Tcl by level, shared procedures in `flow/lib/`, the ECO stage in `flow/eco/` |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records and layout pictures |
+| `signoff/` | sign-off configurations and the locked limits |
+| `runs/` | run table, run records, layout pictures and drop maps |
