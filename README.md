@@ -2,13 +2,13 @@
 
 Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The RTL is frozen; the RCS-gate change is made on the frozen partition's routed database as an ECO.
 
-![Routed top kilifi_pfe (top run 08): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
+![Routed top kilifi_pfe (end-to-end run, after its second repair round): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
 
 Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with. Release 1.0 has not been made.
 
 ## Targets
 
-Figures name their run. The end-to-end run is `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`, started at commit `05a231d`); partition run 05 and ECO run 01 are its partition and ECO partition, which it rebuilt exactly. Figures that rest on the typical-only fakeram views (power, IR drop, SRAM timing) are estimates.
+Figures name their run. The end-to-end run is `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): its build phase started at commit `05a231d` and its sign-off phase ran at commit `00fae02`; partition run 05 and ECO run 01 are its partition and ECO partition, which it rebuilt exactly. Figures that rest on the typical-only fakeram views (power, IR drop, SRAM timing) are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
