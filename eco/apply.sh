@@ -11,8 +11,11 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd -P)
 destination=$(realpath -m "$1")
 
 # A folder inside the tree would be copied into itself, and patches that are already in place
-# would be taken as rejects, so the copy goes to a new or empty folder outside the tree.
+# would be taken as rejects, so the copy goes to a new or empty folder outside the tree, or under
+# build/, which the copy leaves out.
 case "$destination/" in
+  "$root"/build/*)
+    ;;
   "$root"/*)
     echo "apply.sh: $destination lies inside the tree" >&2
     exit 1
