@@ -129,9 +129,9 @@ figure                                             frozen                    ECO
 =================================================  ========================  ========================
 partition clock arrival at SS, TT, FF              241, 181, 147 ps          246, 184, 149 ps
 top clock arrival at SS, TT, FF                    581, 434, 353 ps          581, 434, 353 ps
-worst skew at FF into a partition (budget 40 ps)   35.1 ps (``u_sector_0``)  not yet run
-worst boundary hold at FF, flat                    44.0 ps (func)            not yet run
-worst boundary setup at SS, flat                   180.6 ps (func)           not yet run
+worst skew at FF into a partition (budget 40 ps)   35.1 ps (``u_sector_0``)  37.7 ps (``u_sector_0``)
+worst boundary hold at FF, flat                    44.0 ps (func)            43.2 ps (func)
+worst boundary setup at SS, flat                   180.6 ps (func)           184.7 ps (func)
 static IR drop, partition (share 1%)               0.39%                     0.39%
 static IR drop, top (share 2%)                     1.82% (estimate)          1.82% (estimate)
 =================================================  ========================  ========================

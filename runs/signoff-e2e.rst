@@ -62,9 +62,11 @@ flat_timing            20:44:44  5 min    PASS: setup +7.3 ps at SS, hold +5.1 p
 
 Beside them, ``signoff_eco_top`` (20:07:47 to 20:59, SIGNOFF PASS), ``eco_changes`` and
 ``eco_floorplan`` (PASS) ran. When these figures were committed (21:0x UTC), ``idle_power``,
-``scan_eco_partition`` and the steps after them (hold buffers, SLVT share, placement checks on the
-routed databases, the ECO's flat timing, idle power and SLVT share, and the own tests) were still
-running; their results are not in this record.
+and the steps after them (hold buffers, SLVT share, placement checks on the routed databases, the
+ECO's idle power and SLVT share, and the own tests) were still running; their results are not in
+this record. ``scan_eco_partition`` passed (16 chains of 318 flops) and ``flat_timing_eco`` passed:
+setup +2.6 ps at SS (``npu_ready``), hold +5.1 ps at FF, boundary at least +184.7 ps setup and
++43.2 ps hold in func, skew into the partitions at FF up to 37.7 ps.
 
 The verdict lines::
 

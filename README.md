@@ -21,6 +21,7 @@ Figures name their run. The end-to-end run is `make signoff` from a clean checko
 | setup at SS / hold at FF, top (partition as its view) | >= 0 | +10.8 ps / +4.8 ps | end-to-end run |
 | flat timing, both levels extracted, func, shift and capture | >= 0 | setup +7.3 ps (`npu_ready` to the merge's skid register), hold +5.1 ps; boundary at least +180.6 ps setup and +44.0 ps hold (func), +32.6 ps hold (shift) | `make flat-timing`, end-to-end run |
 | clock skew into the partitions, flat, FF | 15 ps aim, 40 ps budget | 4.9 to 35.1 ps | `make flat-timing`, end-to-end run |
+| flat timing, ECO (ECO partition in every instance) | >= 0 | PASS: setup +2.6 ps (`npu_ready`), hold +5.1 ps; boundary at least +184.7 ps setup, +43.2 ps hold (func); skew into partitions at FF up to 37.7 ps | `make flat-timing` on the ECO, end-to-end run |
 | clock slew at TT | 60 ps | 51.6 ps worst (69.2 ps before the far flop got its own clock buffer) | end-to-end run |
 | port skew, top | 47 ps | 29.5 ps | end-to-end run |
 | full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench |
