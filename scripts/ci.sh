@@ -53,7 +53,7 @@ report() {
 
 # Stage 1: the partition's placement with the function checks beside it.
 start flow_sector_place make place-sector NUM_CORES=8
-start own_tests tests/run_all.sh
+start own_tests bash -c 'make eco-tree && ECO=1 tests/run_all.sh'
 start_signoff function_sector signoff/pfe_sector.toml --only lock,design,bench,coverage,mutants
 start_signoff function_top signoff/kilifi_pfe.toml --only lock,design,bench,coverage,mutants
 wait

@@ -9,7 +9,10 @@
 #   partition to GDS, repair round and views (8 threads)
 #   then  top to GDS and repair round (8)  |  partition sign-off (3) and checks
 #         |  ECO partition to GDS, repair round and views (4), its sign-off (3)
-#   then  top sign-off (8) and checks  |  ECO top (4), its sign-off (6) and the ECO's checks
+#   (the top's second repair round runs on 14 threads, after the other lanes of that phase end)
+#   then  top sign-off (8), checks and hand-off views  |  ECO top (4), its sign-off (6), the ECO's
+#         checks and hand-off views
+# The own tests run last, on the frozen tree and on the ECO's copy of it.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -92,6 +95,7 @@ lane_top_checks() {
   step hold_buffers "" make hold-buffers
   step vt_share "" make vt-share-final
   step placed_final "" make placed-check-final
+  step handoff "" make collect-handoff
 }
 
 # lane: the ECO top, its sign-off and the ECO's checks
@@ -113,21 +117,22 @@ lane_eco_top() {
   step vt_share_eco "" make vt-share-final VT_BUILD=build/flow/vt_eco \
     SECTOR_FINAL_VIEW_RESULTS=$eco_views TOP_REPAIR_RESULTS=$eco_top
   step placed_final_eco "" make placed-check-final SECTOR_FINAL_VIEW_RESULTS=$eco_views TOP_REPAIR_RESULTS=$eco_top
+  step handoff_eco "" make handoff-eco
 }
 
 order=(partition_gds top_gds signoff_partition scan_partition floorplan_partition eco_partition_gds
-  signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final
+  signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final handoff
   eco_top_gds signoff_eco_partition signoff_eco_top eco_changes eco_floorplan scan_eco_partition
-  flat_timing_eco idle_power_eco vt_share_eco placed_final_eco own_tests)
+  flat_timing_eco idle_power_eco vt_share_eco placed_final_eco handoff_eco own_tests)
 
 passed_step() {
   [ -f "$out/$1.result" ] && grep -q '^PASS' "$out/$1.result"
 }
 
 if [ "$from" = checks ]; then
-  order=(signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final
+  order=(signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final handoff
     eco_top_gds signoff_eco_top eco_changes eco_floorplan scan_eco_partition
-    flat_timing_eco idle_power_eco vt_share_eco placed_final_eco own_tests)
+    flat_timing_eco idle_power_eco vt_share_eco placed_final_eco handoff_eco own_tests)
   lane_top_checks &
   lane_eco_top &
   wait
@@ -144,7 +149,7 @@ elif step partition_gds "" make views-sector NUM_CORES=8; then
     wait
   fi
 fi
-step own_tests "" tests/run_all.sh
+step own_tests "" sh -c 'make eco-tree && ECO=1 tests/run_all.sh'
 
 passed=0
 open=0

@@ -114,8 +114,11 @@ repair-top: final-top
 $(TOP_REPAIR1_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/repair.tcl flow/kilifi_pfe/repair.mk
 	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_REPAIR1_RESULTS),$(TOP_REPAIR_SETTINGS),repair_1)
 
+# The second round runs alone in make signoff, after the other lanes have ended, on 14 threads,
+# the count that the end-to-end run's second round used.
+TOP_REPAIR2_CORES := 14
 $(TOP_REPAIR_RESULTS)/6_final.odb: $(TOP_REPAIR1_RESULTS)/6_final.odb
-	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_REPAIR1_RESULTS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_SETTINGS),repair)
+	$(call repair-round,$(TOP_FINAL_FLOW) NUM_CORES=$(TOP_REPAIR2_CORES),$(TOP_REPAIR1_RESULTS),$(TOP_REPAIR_RESULTS),$(TOP_REPAIR_SETTINGS),repair)
 
 # timing of a stage of the final top at each corner
 TOP_FINAL_STAGE ?= 6_final

@@ -1,14 +1,15 @@
 #!/bin/sh
-# Four-state simulation of kilifi_pfe in Icarus. CASE picks the case file (default: the minimum reset), OUT the build folder.
+# Four-state simulation of kilifi_pfe in Icarus. DESIGN names the design file (default: the frozen top), CASE the case file (default: the minimum reset), OUT the build folder.
 set -e
 cd "$(dirname "$0")/../.."
 CASE=${CASE:-tests/cases/fourstate/minimum_reset.hex}
+DESIGN=${DESIGN:-designs/kilifi_pfe.json}
 OUT=${OUT:-build/tests/fourstate}
 STDCELL=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$OUT"
 
 # The kit's cell file is read as installed, for the clock gate's latch primitive.
-FILES=$(python3 -c "import json; print(' '.join(json.load(open('designs/kilifi_pfe.json'))['files']))")
+FILES=$(python3 -c "import json; print(' '.join(json.load(open('$DESIGN'))['files']))")
 iverilog -g2012 -o "$OUT/fourstate_tb.vvp" -s fourstate_tb "$STDCELL" tests/fourstate/fourstate_tb.sv \
   sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v sim/models/fakeram7_256x32.v $FILES \
   2> "$OUT/compile.log" || { cat "$OUT/compile.log"; exit 1; }

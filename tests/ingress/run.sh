@@ -1,13 +1,14 @@
 #!/bin/sh
-# Ingress latency probe. CASE picks the case file (default: the quiet one), OUT the build folder.
+# Ingress latency probe. DESIGN names the design file (default: the frozen top), CASE the case file (default: the quiet one), OUT the build folder.
 set -e
 cd "$(dirname "$0")/../.."
 CASE=${CASE:-tests/cases/ingress/quiet.hex}
+DESIGN=${DESIGN:-designs/kilifi_pfe.json}
 OUT=${OUT:-build/tests/ingress}
 STDCELL=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$OUT"
 
-FILES=$(python3 -c "import json; print(' '.join(json.load(open('designs/kilifi_pfe.json'))['files']))")
+FILES=$(python3 -c "import json; print(' '.join(json.load(open('$DESIGN'))['files']))")
 iverilog -g2012 -o "$OUT/ingress_probe_tb.vvp" -s ingress_probe_tb "$STDCELL" tests/ingress/ingress_probe_tb.sv \
   sim/models/fakeram_256x128.v sim/models/fakeram_256x64.v sim/models/fakeram7_256x32.v $FILES \
   2> "$OUT/compile.log" || { cat "$OUT/compile.log"; exit 1; }
