@@ -1,4 +1,4 @@
-RCS-gate ECO: the partition bench takes the ECO cases with +cases=eco and runs a list of cases in one run. Made with diff -u, applied with patch -p1.
+RCS-gate ECO: the partition and top benches take the ECO cases with +cases=eco, and the partition bench runs a list of cases in one run. Made with diff -u, applied with patch -p1.
 --- a/tb/pfe_sector_tb.sv	2026-12-23 07:32:28.390039928 +0000
 +++ b/tb/pfe_sector_tb.sv	2026-12-23 07:37:31.781519316 +0000
 @@ -80,6 +80,15 @@
@@ -162,3 +162,31 @@ RCS-gate ECO: the partition bench takes the ECO cases with +cases=eco and runs a
          end
          default: begin
            fail($sformatf("bad op %0h at %0d", stim[op_index][71:64], op_index));
+--- a/tb/kilifi_pfe_tb.sv	2026-12-23 22:15:48.487217266 +0000
++++ b/tb/kilifi_pfe_tb.sv	2026-12-23 22:17:19.932917318 +0000
+@@ -70,6 +70,8 @@
+   int           op_count;
+   longint       watchdog_cycles;
+   string        test_name;
++  string        case_set;
++  string        case_folder;
+   real          period_ns;
+ 
+   // Sequencer state
+@@ -247,8 +249,14 @@
+     if (!$value$plusargs("test=%s", test_name)) begin
+       test_name = "workload";
+     end
+-    $readmemh($sformatf("tests/cases/kilifi_pfe/%s.stim.hex", test_name), stim);
+-    $readmemh($sformatf("tests/cases/kilifi_pfe/%s.expect.hex", test_name), expect_words);
++    // +cases=eco takes the cases from tests/cases/eco/kilifi_pfe
++    if ($value$plusargs("cases=%s", case_set)) begin
++      case_folder = $sformatf("tests/cases/%s/kilifi_pfe", case_set);
++    end else begin
++      case_folder = "tests/cases/kilifi_pfe";
++    end
++    $readmemh($sformatf("%s/%s.stim.hex", case_folder, test_name), stim);
++    $readmemh($sformatf("%s/%s.expect.hex", case_folder, test_name), expect_words);
+ 
+     cycle = 0;
+     errors = 0;
