@@ -186,6 +186,7 @@ vt-share-detects:
 
 include flow/kilifi_pfe/top.mk
 include tests/scan/scan.mk
+include tests/gates/gates.mk
 include flow/flat/flat.mk
 include flow/handoff.mk
 include flow/eco/eco.mk

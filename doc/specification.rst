@@ -221,6 +221,26 @@ static IR drop                                          1% partition, 2% top    
 timing                                                  SS with OCV, hold also at FF, every mode  ``signoff`` and own flat timing
 ======================================================  ========================================  ===================================================
 
+Routed netlists
+~~~~~~~~~~~~~~~
+
+The four-state run (no control output unknown once the minimum reset has acted) and the ingress probe run on the RTL and also on the routed netlists. For the netlist runs the top's final netlist is simulated flat, with the partition's final netlist as the module of all four instances, the kit's cell models and our own SRAM models. Both runs use Icarus, because the four-state run needs a four-state simulator. Verilator is two-state, and even with random initial values it cannot show an unknown.
+
+The kit has behavioural models for RVT cells only, so the LVT and SLVT cells are given the RVT text. We drop the models' timing checks and keep the kit's flop primitive, whose output reaches the pin through a nonblocking copy as in an RTL flop. The run has no delays, so without the copy the order in which the simulator updates the clock tree's buffers and the flops' outputs within one time step would decide whether a flop late on the tree takes the old or the new value.
+
+The netlists keep no net or register names of the spine that a bench can rely on, so both benches read the pins of ``u_sector_0`` to ``u_sector_3``, which every netlist keeps. The four-state run takes ``in_ready``, ``out_valid`` and ``idle`` there. The ingress probe keeps its own copies of the capture register, clocked at the DSP pins, and of each partition's input port register, clocked by that partition's ``clk`` pin. It counts a tap as on while the partition's ``clk`` is high in the high phase of ``clk``, which is one cycle after the tap's enable register, so on a netlist each probe starts a cycle later. The copies follow the RTL's registers cycle for cycle, so the probe counts the same cycles on the RTL and on a netlist.
+
+==========================  ==============================================  =====================================================
+make target                 case                                            outcome
+==========================  ==============================================  =====================================================
+``fourstate-gates``         minimum reset, then one small frame             passes, with the whole grid out
+``fourstate-gates-reject``  no reset                                        fails on unknown control outputs
+``ingress-gates``           quiet, one detection per partition              passes in every partition
+``ingress-gates-reject``    32 detections queued ahead of each probed one   fails the limit in all four partitions
+==========================  ==============================================  =====================================================
+
+``SECTOR_NETLIST`` and ``TOP_NETLIST`` default to the partition's final views and the top after its repair round. A missing netlist fails the run.
+
 RTL freeze
 ----------
 

@@ -88,6 +88,8 @@ lane_eco_partition() {
 lane_top_checks() {
   step signoff_top "" signoff_run signoff/kilifi_pfe.toml -j 8 --out build/signoff_top
   step scan_top "" make scan-top SCAN_TOP_ODB=$top_final/6_final.odb SCAN_CPUS=8-11
+  step fourstate_gates "" make fourstate-gates SECTOR_NETLIST=$sector_final/6_final.v TOP_NETLIST=$top_final/6_final.v
+  step ingress_gates "" make ingress-gates SECTOR_NETLIST=$sector_final/6_final.v TOP_NETLIST=$top_final/6_final.v
   step flat_timing flat_timing make flat-timing
   step idle_power idle_power_pct make -f tests/power/power.mk idle-power \
     SECTOR_NETLIST=$sector_final/6_final.v SECTOR_SPEF=$sector_final/6_final.spef \
@@ -108,6 +110,10 @@ lane_eco_top() {
   step eco_changes "" make eco-changes
   step eco_floorplan "" make eco-floorplan-check
   step scan_eco_partition "" make scan-sector SCAN_SECTOR_ODB=$eco_views/6_final.odb SCAN_CPUS=14
+  step fourstate_gates_eco "" make fourstate-gates GATES_OUT=build/tests/eco GATE_CPUS=14 \
+    SECTOR_NETLIST=$eco_views/6_final.v TOP_NETLIST=$eco_top/6_final.v
+  step ingress_gates_eco "" make ingress-gates GATES_OUT=build/tests/eco GATE_CPUS=14 \
+    SECTOR_NETLIST=$eco_views/6_final.v TOP_NETLIST=$eco_top/6_final.v
   step flat_timing_eco flat_timing_eco env FLAT_TOP_NETLIST=$eco_top/6_final.v FLAT_TOP_SPEF=$eco_top/6_final.spef \
     FLAT_SECTOR_NETLIST=$eco_views/6_final.v FLAT_SECTOR_SPEF=$eco_views/6_final.spef FLAT_JOBS=2 \
     FLAT_TIMING_OUT=build/flat_timing_eco scripts/flat_timing.sh
@@ -121,18 +127,20 @@ lane_eco_top() {
 }
 
 order=(partition_gds top_gds signoff_partition scan_partition floorplan_partition eco_partition_gds
-  signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final handoff
-  eco_top_gds signoff_eco_partition signoff_eco_top eco_changes eco_floorplan scan_eco_partition
-  flat_timing_eco idle_power_eco vt_share_eco placed_final_eco handoff_eco own_tests)
+  signoff_top scan_top fourstate_gates ingress_gates flat_timing idle_power hold_buffers vt_share
+  placed_final handoff eco_top_gds signoff_eco_partition signoff_eco_top eco_changes eco_floorplan
+  scan_eco_partition fourstate_gates_eco ingress_gates_eco flat_timing_eco idle_power_eco vt_share_eco
+  placed_final_eco handoff_eco own_tests)
 
 passed_step() {
   [ -f "$out/$1.result" ] && grep -q '^PASS' "$out/$1.result"
 }
 
 if [ "$from" = checks ]; then
-  order=(signoff_top scan_top flat_timing idle_power hold_buffers vt_share placed_final handoff
-    eco_top_gds signoff_eco_top eco_changes eco_floorplan scan_eco_partition
-    flat_timing_eco idle_power_eco vt_share_eco placed_final_eco handoff_eco own_tests)
+  order=(signoff_top scan_top fourstate_gates ingress_gates flat_timing idle_power hold_buffers vt_share
+    placed_final handoff eco_top_gds signoff_eco_top eco_changes eco_floorplan scan_eco_partition
+    fourstate_gates_eco ingress_gates_eco flat_timing_eco idle_power_eco vt_share_eco placed_final_eco
+    handoff_eco own_tests)
   lane_top_checks &
   lane_eco_top &
   wait

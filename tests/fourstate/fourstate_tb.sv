@@ -41,14 +41,30 @@ module fourstate_tb;
 
   // control outputs of the top and of every partition
   logic [13:0] control;
-  assign control = {dsp_ready, npu_valid, dut.sector_in_ready, dut.sector_out_valid, dut.sector_idle};
+  logic [3:0]  sector_in_ready;
+  logic [3:0]  sector_out_valid;
+  logic [3:0]  sector_idle;
+`ifdef NETLIST
+  // Net names in the routed top change with every buffering step, so the partitions' outputs
+  // are taken at the pins of their instances, which every netlist keeps.
+  assign sector_in_ready = {dut.u_sector_3.in_ready, dut.u_sector_2.in_ready, dut.u_sector_1.in_ready,
+                            dut.u_sector_0.in_ready};
+  assign sector_out_valid = {dut.u_sector_3.out_valid, dut.u_sector_2.out_valid, dut.u_sector_1.out_valid,
+                             dut.u_sector_0.out_valid};
+  assign sector_idle = {dut.u_sector_3.idle, dut.u_sector_2.idle, dut.u_sector_1.idle, dut.u_sector_0.idle};
+`else
+  assign sector_in_ready = dut.sector_in_ready;
+  assign sector_out_valid = dut.sector_out_valid;
+  assign sector_idle = dut.sector_idle;
+`endif
+  assign control = {dsp_ready, npu_valid, sector_in_ready, sector_out_valid, sector_idle};
 
   always @(negedge clk) begin
     cycle++;
     if (checking && $isunknown(control)) begin
       unknowns++;
       $display("FAIL: cycle %0d: dsp_ready %b npu_valid %b in_ready %b out_valid %b idle %b", cycle, dsp_ready,
-               npu_valid, dut.sector_in_ready, dut.sector_out_valid, dut.sector_idle);
+               npu_valid, sector_in_ready, sector_out_valid, sector_idle);
       if (unknowns >= 10) begin
         $display("FAIL: stopped after %0d cycles with an unknown control output", unknowns);
         $finish;

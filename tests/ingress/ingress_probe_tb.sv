@@ -42,10 +42,51 @@ module ingress_probe_tb;
 
   // probe points, sampled between edges
   logic [3:0]        taps_on;
+  logic              capture_valid;
+  logic [63:0]       capture_data;
   logic              port_valid [4];
   logic [63:0]       port_data [4];
 
+`ifdef NETLIST
+  // The routed netlists keep no register names that a bench can rely on, so we keep our own
+  // copies of the capture register, clocked at the DSP pins, and of each partition's input port
+  // register, clocked by the partition's clk pin. Both registers take their pins unchanged in
+  // the RTL, and the copies match them cycle for cycle.
+  always @(posedge clk) begin
+    capture_valid <= dsp_valid && dsp_ready;
+    capture_data <= dsp_data;
+  end
+
+  always @(posedge dut.u_sector_0.clk) begin
+    port_valid[0] <= dut.u_sector_0.in_valid;
+    if (dut.u_sector_0.in_valid) port_data[0] <= dut.u_sector_0.in_data;
+  end
+
+  always @(posedge dut.u_sector_1.clk) begin
+    port_valid[1] <= dut.u_sector_1.in_valid;
+    if (dut.u_sector_1.in_valid) port_data[1] <= dut.u_sector_1.in_data;
+  end
+
+  always @(posedge dut.u_sector_2.clk) begin
+    port_valid[2] <= dut.u_sector_2.in_valid;
+    if (dut.u_sector_2.in_valid) port_data[2] <= dut.u_sector_2.in_data;
+  end
+
+  always @(posedge dut.u_sector_3.clk) begin
+    port_valid[3] <= dut.u_sector_3.in_valid;
+    if (dut.u_sector_3.in_valid) port_data[3] <= dut.u_sector_3.in_data;
+  end
+
+  // A tap counts as on when its gated clock is high in the high phase of clk. That is one
+  // cycle after the tap's enable register, so the wait for closed taps ends a cycle later.
+  always @(posedge clk) begin
+    #0.2;
+    taps_on = {dut.u_sector_3.clk, dut.u_sector_2.clk, dut.u_sector_1.clk, dut.u_sector_0.clk};
+  end
+`else
   assign taps_on = {dut.u_tap_3.tap_on, dut.u_tap_2.tap_on, dut.u_tap_1.tap_on, dut.u_tap_0.tap_on};
+  assign capture_valid = dut.u_ingress.capture_valid;
+  assign capture_data = dut.u_ingress.capture_data;
   assign port_valid[0] = dut.u_sector_0.in_valid_q;
   assign port_valid[1] = dut.u_sector_1.in_valid_q;
   assign port_valid[2] = dut.u_sector_2.in_valid_q;
@@ -54,6 +95,7 @@ module ingress_probe_tb;
   assign port_data[1] = dut.u_sector_1.in_data_q;
   assign port_data[2] = dut.u_sector_2.in_data_q;
   assign port_data[3] = dut.u_sector_3.in_data_q;
+`endif
 
   function automatic logic [63:0] detection(input int sector, input int index, input logic [7:0] rcs);
     detection = {2'b00, 6'(index), 2'(sector), 6'(index), 8'h11, 8'h22, 8'h33, 12'h000, rcs, 4'h0};
@@ -103,7 +145,7 @@ module ingress_probe_tb;
       begin
         while (arrived < 0 && cycle < 100000) begin
           @(negedge clk);
-          if (captured < 0 && dut.u_ingress.capture_valid === 1'b1 && dut.u_ingress.capture_data === word) begin
+          if (captured < 0 && capture_valid === 1'b1 && capture_data === word) begin
             captured = cycle;
           end
           // the spine replaces the Doppler field, so the match leaves it out

@@ -26,7 +26,7 @@ Figures name their run. The end-to-end run is `make signoff` from a clean checko
 | port skew, top | 47 ps | 29.5 ps | end-to-end run |
 | full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench |
 | scatter rate, back-to-back same-word and same-cell hits | 2 cycles a point | 2.00, also with gated detections among them (ECO) | partition bench, `same_word`, `same_cell`, `gated_merge` |
-| ingress capture to partition port register | 10 cycles | 8 (SE, SW), 9 (NE, NW) | `tests/ingress` probe |
+| ingress capture to partition port register | 10 cycles | 8 (SE, SW), 9 (NE, NW), on the RTL and on the routed netlists | `tests/ingress` probe; `make ingress-gates`, gate-level run 01 (the top's netlists before its repair round) |
 | encode of a full partition at C = 2 | about 16,400 cycles | 16,446 | partition bench, `encode` |
 | partition die area (goal) | 25,664 um2 | 25,663 um2, frozen and ECO | end-to-end run |
 | static IR drop, partition | 1% | 0.39% (2.7 mV), frozen and ECO | end-to-end run |
@@ -62,7 +62,7 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - The ECO top is the frozen top, byte for byte, with the ECO partition's views; it was not repaired, since nothing at the top needed it. Its `[frozen]` comparison starts from the frozen top's DEF, since sign-off refuses a start database equal to the final one, and so does not keep the outline (a DEF gives the core as the span of the spine's rows); the placement check reports both areas.
 - In the run's checkout, sign-off's `lock` check said N/A (nothing to compare with there). In the project's own checkout it passes on the same files.
 - Top bench: no top-level test configures RCS thresholds; the ECO top's bench runs the frozen cases, in which every detection is kept.
-- Four-state simulation and the ingress probe run on the RTL, not on the routed netlists.
+- Four-state run and ingress probe on the routed netlists: both pass with the partition's final netlist and the top's netlists up to detailed routing (gate-level run 01), but have not yet run on the top's final netlist after its repair round. `make signoff` now runs them on it.
 - The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
 - The boundary receivers keep their hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
@@ -85,6 +85,7 @@ The project needs the machine's tools: `signoff` (the project's sign-off), OpenR
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels, and the SDC of each level by mode |
 | `make pictures`, `make ir-maps` | the layout pictures and the top's drop maps in `runs/` |
 | `make -f tests/power/power.mk idle-power` | idle power from gate-level activity of the flat netlist |
+| `make fourstate-gates`, `make ingress-gates` | the four-state run and the ingress probe on the flat routed netlists (`SECTOR_NETLIST`, `TOP_NETLIST`); the `-reject` targets must fail |
 | `signoff run signoff/pfe_sector.toml --only design,bench` | the partition testbench (likewise `signoff/kilifi_pfe.toml`; the ECO's configurations need `make eco-tree` first) |
 
 ## Layout of the repository
