@@ -150,9 +150,9 @@ layer    width (um)  pitch (um)        role
 M1, M2   0.018       every row         rails of the spine's cells
 M5       0.12        5.4               spine straps
 M6       0.288       5.4               spine straps
-M7       0.544       10.8              whole die, crosses every partition's M6 pins
-M8       1.6         5.4               whole die, east-west
-M9       1.6         5.4               whole die, north-south, block pins of ``kilifi_pfe``
+M7       0.544       5.4               whole die, crosses every partition's M6 pins
+M8       1.8         5.6               whole die, east-west
+M9       4.0         10.0              whole die, north-south, block pins of ``kilifi_pfe``
 =======  ==========  ================  ==============================================
 
 The bumps are taken as an array at a 43.2 um pitch, centred on the die, with VDD and VSS alternating along rows and columns (9 x 7 bumps). Each bump is a 16 um pad over the M9 straps of its own net (specification, section Power). The SoC's bump plan must give at least this density, or the top's IR drop must be analysed again with the real one.
@@ -228,7 +228,7 @@ Addresses 0x30 to 0x3F apply only to the ECO partition. It drops a detection bef
 RCS-gate ECO
 ------------
 
-The ECO partition keeps the frozen outline, pins and macro placement, and its top keeps the same floorplan, so every pin and position above holds for both designs. Its constraints are the frozen ones, because the gate adds no port and no clock. The gate adds 128 threshold flops to the scan chains, which grow to 318 or 319 flops in each partition without a change to any scan pin (specification, section RCS-gate ECO, an estimate). No ECO partition or ECO top has been built yet, so ``make handoff-eco`` fails and names every missing result.
+The ECO partition keeps the frozen outline, pins and macro placement, and its top keeps the same floorplan, so every pin and position above holds for both designs. Its constraints are the frozen ones, because the gate adds no port and no clock. The gate adds 128 threshold flops to the scan chains, which grow to 318 or 319 flops each without a change to any scan pin. ``make handoff-eco`` collects the ECO partition's views and the ECO top into ``build/handoff/eco/``.
 
 What was run
 ------------
