@@ -57,7 +57,7 @@ SECTOR_REPAIR_RESULTS := $(SECTOR_BUILD)/results/asap7/pfe_sector/repair
 repair-sector: final-sector
 	$(MAKE) $(SECTOR_REPAIR_RESULTS)/6_final.odb
 
-$(SECTOR_REPAIR_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/repair.tcl flow/pfe_sector/repair.mk
+$(SECTOR_REPAIR_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/repair.tcl flow/lib/route_clean.tcl flow/pfe_sector/repair.mk
 	$(call repair-round,$(SECTOR_FLOW),$(SECTOR_RESULTS),$(SECTOR_REPAIR_RESULTS),$(SECTOR_REPAIR_SETTINGS))
 
 # Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF

@@ -229,6 +229,13 @@ if {![design_is_routed]} {
     utl::error FLW 782 "Nets are left unrouted after the repair round."
 }
 
+# The router can also end with markers that its own passes no longer clear. On the make signoff
+# run of commit 2e6dc86 the first top round ended with 129, spacing and width at the input pins of
+# the clock tree's BUFx24 buffers, and went on without a word. Their nets are routed again from
+# scratch, and a marker that stays fails the round.
+source [file join [file dirname [info script]] route_clean.tcl]
+clean_route_markers $::env(REPORTS_DIR)/repair_route_drc.rpt $::env(REPORTS_DIR)/repair_clean_drc.rpt 3
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -4,7 +4,9 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 ![Routed top kilifi_pfe (end-to-end run, after its second repair round): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
 
-Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with. Release 1.0 has not been made.
+Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with.
+
+Release 1.0 has not been made. Release run 01 (record `runs/signoff-release-01.rst`), `make signoff` with `--release` from a clean checkout of commit `2e6dc86`, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one. Its top did not finish: the first repair round ended with 129 router markers that its script let pass, and the second round was killed for lack of memory by two router checks run beside it. The repair round now routes the nets of any marker again and fails if one stays.
 
 ## Targets
 
@@ -40,7 +42,7 @@ Figures name their run. The end-to-end run is `make signoff` from a clean checko
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, end-to-end run |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage` |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 15 passed in 15.2 minutes (commit `1901ef3`); not run again on the last commit | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 16 passed in 18.0 minutes at commit `91f3dba` (23.8 minutes at `2e6dc86` on 7 cores beside release run 01); later commits change the repair round and documents, which CI does not run | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's 39,307 cells down by unit.
 
@@ -55,13 +57,15 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - Hold-buffer census by class (`make hold-buffers`), drop maps of the top's IR (`make ir-maps`), placement checks on the routed databases (`make placed-check-final`), each seen to fail on a bad input.
 - `make signoff` builds both levels and the ECO in parallel lanes at pinned thread counts, runs the four sign-off runs and the own checks, and prints a timeline.
 - CI runs its independent steps side by side, and also makes the ECO's copy of the tree and runs its model tests and partition bench.
+- A top-level case of the RCS gate, generated with the patched model, passes on the ECO's RTL and fails on the frozen RTL (`tests/rcs_gate`, in the own tests with `ECO=1`).
+- The four-state run and the ingress probe also run on the ECO's RTL, and on the flat routed netlists (`make fourstate-gates`, `make ingress-gates`, gate-level run 01); `make signoff` runs them on the final netlists of both designs and makes the hand-off views of both.
 
 ## Open
 
-- Release 1.0: no `make signoff` has yet run as one commit from start to end with `--release`. The end-to-end run had its checkout moved three times, its second repair round started by hand, 14 threads instead of 8 for that round, and `--record` in place of `--release`. Its figures are now in `runs/signoff.csv`, which a release run compares with.
+- Release 1.0: no `make signoff` has yet run as one commit from start to end with `--release`. Release run 01 signed off both partitions and stopped at the top (see above). The end-to-end run had its checkout moved three times, its second repair round started by hand, 14 threads instead of 8 for that round, and `--record` in place of `--release`. Its figures are now in `runs/signoff.csv`, which a release run compares with.
 - The ECO top is the frozen top, byte for byte, with the ECO partition's views; it was not repaired, since nothing at the top needed it. Its `[frozen]` comparison starts from the frozen top's DEF, since sign-off refuses a start database equal to the final one, and so does not keep the outline (a DEF gives the core as the span of the spine's rows); the placement check reports both areas.
 - In the run's checkout, sign-off's `lock` check said N/A (nothing to compare with there). In the project's own checkout it passes on the same files.
-- Top bench: no top-level test configures RCS thresholds; the ECO top's bench runs the frozen cases, in which every detection is kept.
+- The top-level case of the RCS gate (`tests/rcs_gate`, thresholds set by configuration packets, run on the ECO's RTL) is an own test. The ECO top's sign-off bench still runs only the frozen cases, so its coverage and mutants never see a configured gate at the top. Thresholds are the same in every sector, since the spine sends every configuration word to all four.
 - Four-state run and ingress probe on the routed netlists: both pass with the partition's final netlist and the top's netlists up to detailed routing (gate-level run 01), but have not yet run on the top's final netlist after its repair round. `make signoff` now runs them on it.
 - The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
