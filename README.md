@@ -67,6 +67,7 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - In the run's checkout, sign-off's `lock` check said N/A (nothing to compare with there). In the project's own checkout it passes on the same files.
 - The top-level case of the RCS gate (`tests/rcs_gate`, thresholds set by configuration packets, run on the ECO's RTL) is an own test. The ECO top's sign-off bench still runs only the frozen cases, so its coverage and mutants never see a configured gate at the top. Thresholds are the same in every sector, since the spine sends every configuration word to all four.
 - Four-state run and ingress probe on the routed netlists: both pass with the partition's final netlist and the top's netlists up to detailed routing (gate-level run 01), but have not yet run on the top's final netlist after its repair round. `make signoff` now runs them on it.
+- In release run 01 the top's first repair round ended with 129 router markers at the input pins of clock-tree buffers that it had not changed; the cause is not known. The round's new clean-up cleared them in one pass on a copy of that database, but no top has been built with it, and the top and ECO top sign-off, flat timing, idle power, hold-buffer census, SLVT share, routed placement checks and hand-off views of a single-commit run are still to come.
 - The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
 - The boundary receivers keep their hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
