@@ -54,8 +54,11 @@ Most lie at the input pins of the clock tree's ``BUFx24_ASAP7_75t_L`` buffers (`
 ``clkbuf_2_*``, ``delaybuf_*``), between the pin's via and the supply rail at the cell's lower
 edge, on clock nets that the round did not change. The first routing attempt showed the same 129
 after its second pass, before it stopped at DRT-1231. The round's script went on to fill, report
-and GDS without a word, so the round's database would have failed sign-off's ``routing`` check.
-We have not found why the router sees markers on nets that the base route left clean.
+and GDS without a word. The 129 markers name 61 signal nets, 38 of them clock nets and 37 with a
+non-default rule. Sign-off's ``routing`` check, which holds nets with a non-default rule to the
+LEF's spacing, passed on the round's database as it was (``signoff run --only routing`` on a copy,
+6 of 6 items, ``router_violations`` 0), so these markers would not have failed sign-off. We have
+not found why the round's router sees markers on nets that the base route left clean.
 
 The second round was killed at 01:40:48 by the kernel's out-of-memory killer (exit 137), in its
 first routing pass at 17.8 GB. Two router checks of the whole die (``drt::check_drc``), run
@@ -72,7 +75,8 @@ no signal net fails it at once. On a database with no marker the step does nothi
 partition's and the ECO partition's rounds are unchanged.
 
 The clean-up was tried on a copy of this run's first-round database, in a work area of its own,
-at 4 threads. The 129 markers named 61 signal nets, and one pass routed them clean::
+at 4 threads, and again with the committed procedure at 10 threads. The 129 markers named 61
+signal nets, and in both runs one pass routed them clean::
 
     [INFO FLW-0791] Pass 1: 129 router markers, 61 signal nets routed again.
     [INFO DRT-0199]   Number of violations = 303.
@@ -80,8 +84,10 @@ at 4 threads. The 129 markers named 61 signal nets, and one pass routed them cle
     [INFO DRT-0199]   Number of violations = 0.
     [INFO FLW-0790] No router markers left after pass 1.
 
-This does not explain why the round's router sees markers on nets that it did not change, and no
-top has yet been built with the clean-up in its repair rounds.
+Sign-off's ``routing`` check passed on the cleaned database too. This does not explain why the
+round's router sees markers on nets that it did not change, and no top has yet been built with the
+clean-up in its repair rounds. Since sign-off passed the database with the markers, the stop of
+the release run came from the memory alone.
 
 What was not run
 ----------------

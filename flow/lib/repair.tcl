@@ -230,9 +230,10 @@ if {![design_is_routed]} {
 }
 
 # The router can also end with markers that its own passes no longer clear. On the make signoff
-# run of commit 2e6dc86 the first top round ended with 129, spacing and width at the input pins of
-# the clock tree's BUFx24 buffers, and went on without a word. Their nets are routed again from
-# scratch, and a marker that stays fails the round.
+# run of commit 2e6dc86 the first top round ended with 129, most at the input pins of the clock
+# tree's BUFx24 buffers, whose nets carry a non-default rule. Sign-off's own check passed that
+# database, but the round must meet the router's rules, so the nets are routed again from scratch
+# and a marker that stays fails the round.
 source [file join [file dirname [info script]] route_clean.tcl]
 clean_route_markers $::env(REPORTS_DIR)/repair_route_drc.rpt $::env(REPORTS_DIR)/repair_clean_drc.rpt 3
 

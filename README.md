@@ -6,7 +6,7 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with.
 
-Release 1.0 has not been made. Release run 01 (record `runs/signoff-release-01.rst`), `make signoff` with `--release` from a clean checkout of commit `2e6dc86`, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one. Its top did not finish: the first repair round ended with 129 router markers that its script let pass, and the second round was killed for lack of memory by two router checks run beside it. The repair round now routes the nets of any marker again and fails if one stays.
+Release 1.0 has not been made. Release run 01 (record `runs/signoff-release-01.rst`), `make signoff` with `--release` from a clean checkout of commit `2e6dc86`, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one. Its top did not finish: the second repair round was killed for lack of memory by two router checks run beside it. Those checks were looking into 129 router markers that the first round had ended with and let pass. Sign-off's routing check passes that database, but the repair round now routes the nets of any marker again and fails if one stays.
 
 ## Targets
 
@@ -67,7 +67,7 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - In the run's checkout, sign-off's `lock` check said N/A (nothing to compare with there). In the project's own checkout it passes on the same files.
 - The top-level case of the RCS gate (`tests/rcs_gate`, thresholds set by configuration packets, run on the ECO's RTL) is an own test. The ECO top's sign-off bench still runs only the frozen cases, so its coverage and mutants never see a configured gate at the top. Thresholds are the same in every sector, since the spine sends every configuration word to all four.
 - Four-state run and ingress probe on the routed netlists: both pass with the partition's final netlist and the top's netlists up to detailed routing (gate-level run 01), but have not yet run on the top's final netlist after its repair round. `make signoff` now runs them on it.
-- In release run 01 the top's first repair round ended with 129 router markers at the input pins of clock-tree buffers that it had not changed; the cause is not known. The round's new clean-up cleared them in one pass on a copy of that database, but no top has been built with it, and the top and ECO top sign-off, flat timing, idle power, hold-buffer census, SLVT share, routed placement checks and hand-off views of a single-commit run are still to come.
+- In release run 01 the top's first repair round ended with 129 router markers, most at the input pins of clock-tree buffers that it had not changed, on nets with a non-default rule; the cause is not known, and sign-off's routing check passes that database. The round's new clean-up cleared them in one pass on a copy of that database, but no top has been built with it, and the top and ECO top sign-off, flat timing, idle power, hold-buffer census, SLVT share, routed placement checks and hand-off views of a single-commit run are still to come.
 - The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
 - The boundary receivers keep their hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
