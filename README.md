@@ -71,7 +71,7 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
 - The boundary receivers keep their hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
-- Shared lines that `duplicates` reports: the testbench harness of the two benches (about 50 lines), the first 36 lines of the four-state and ingress probe benches, the three SRAM models, repeated case blocks in the case generator, port-list shapes in the partition RTL, the two levels' flow settings and the idle-power SRAM models.
+- Shared lines that `duplicates` reports: the testbench harness of the two benches (about 50 lines), the first 36 lines of the four-state and ingress probe benches, the three SRAM models, repeated case blocks in the case generator, port-list shapes in the partition RTL, the two levels' flow settings, the idle-power SRAM models, the netlist branches of the four-state and ingress scripts, the ingress probe's four port-register copies (one per partition instance, since a hierarchical name cannot take a loop index) and the kit-model reading shared by the Icarus and Verilator cell libraries.
 
 ## Using it
 
