@@ -89,6 +89,11 @@ round's router sees markers on nets that it did not change, and no top has yet b
 clean-up in its repair rounds. Since sign-off passed the database with the markers, the stop of
 the release run came from the memory alone.
 
+A second round with the clean-up was then started on that cleaned copy, with the committed round
+script and the top's settings at 10 threads. It changed 8 cells and 16 nets, and its router again
+ended its passes with markers (326, 116, 113), so the markers come with every round's routing and
+not only after DRT-1231. Its clean-up was still running when this record was written.
+
 What was not run
 ----------------
 
