@@ -91,8 +91,9 @@ the release run came from the memory alone.
 
 A second round with the clean-up was then started on that cleaned copy, with the committed round
 script and the top's settings at 10 threads. It changed 8 cells and 16 nets, and its router again
-ended its passes with markers (326, 116, 113), so the markers come with every round's routing and
-not only after DRT-1231. Its clean-up was still running when this record was written.
+went through markers (326, 116, 113) and then cleared them in its own passes (0), so its clean-up
+had nothing to do (``No router markers left after pass 0``). Its report, GDS and sign-off were
+still running when this record was written.
 
 What was not run
 ----------------
