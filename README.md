@@ -42,7 +42,7 @@ Figures name their run. The end-to-end run is `make signoff` from a clean checko
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, end-to-end run |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage` |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 16 passed in 21.0 minutes at commit `d618523`, on 7 cores beside a repair round (18.0 minutes at `91f3dba`); later commits change records only | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 16 passed in 21.0 minutes at commit `d618523`, on 7 cores beside a repair round (18.0 minutes at `91f3dba`); later commits change the run record and this README only | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's 39,307 cells down by unit.
 
