@@ -46,6 +46,7 @@ cp $(2)/6_final.odb $(3)/6_repair_start.odb
 cp $(2)/6_final.spef $(3)/6_repair_start.spef
 for name in 6_repair_start 6_1_fill 6_final; do cp $(2)/6_final.sdc $(3)/$$name.sdc || exit 1; done
 $(1) FLOW_VARIANT=$(or $(5),repair) $(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
+$(1) FLOW_VARIANT=$(or $(5),repair) $(4) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_clean_stage.tcl RUN_LOG_NAME_STEM=6_0_clean
 $(1) FLOW_VARIANT=$(or $(5),repair) $(4) do-6_report do-gds
 endef
 
@@ -57,7 +58,8 @@ SECTOR_REPAIR_RESULTS := $(SECTOR_BUILD)/results/asap7/pfe_sector/repair
 repair-sector: final-sector
 	$(MAKE) $(SECTOR_REPAIR_RESULTS)/6_final.odb
 
-$(SECTOR_REPAIR_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/repair.tcl flow/lib/route_clean.tcl flow/pfe_sector/repair.mk
+$(SECTOR_REPAIR_RESULTS)/6_final.odb: $(SECTOR_RESULTS)/6_final.odb flow/lib/repair.tcl flow/lib/route_clean.tcl \
+  flow/lib/route_clean_stage.tcl flow/pfe_sector/repair.mk
 	$(call repair-round,$(SECTOR_FLOW),$(SECTOR_RESULTS),$(SECTOR_REPAIR_RESULTS),$(SECTOR_REPAIR_SETTINGS))
 
 # Hand-off views of the routed partition: abstract, netlist, parasitics and Liberty at SS, FF

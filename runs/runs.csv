@@ -31,3 +31,7 @@ kilifi_pfe-08,top,repair,-10.1,,,0,,,05a231d,first repair round: DRT-1231 retry 
 pfe_sector_eco-01,partition,signoff,+6.5,0,+10.0,0,0,4785,05a231d,ECO on partition run 05's database: 751 cells added 1 removed 1325 nets rerouted; 29 checks passed and record missing; SIGNOFF PASS in the end-to-end run
 e2e,partition,signoff,+12.0,0,+10.0,0,0,4679,05a231d,make signoff from a clean checkout: partition rebuilt bit for bit as run 05; SIGNOFF PASS
 e2e,top,signoff,+10.8,0,+4.8,0,0,6437,00fae02,two repair rounds (second by hand); SIGNOFF PASS; flat +7.3 ps setup +5.1 ps hold
+release-01,partition,signoff,+12.0,0,+10.0,0,0,4679,2e6dc86,make signoff --release: SIGNOFF PASS with lock and record; ECO partition likewise (+6.5 ps setup)
+release-01,top,repair_1,,,,,129,,2e6dc86,first round ended with 129 router markers that the round let pass; second round killed for lack of memory
+release-02,partition,signoff,+12.0,0,+10.0,0,0,4679,849e61c,make signoff --release: SIGNOFF PASS with lock and record; every figure equal to run 01; ECO partition likewise
+release-02,top,repair_1,,,,,129,,849e61c,same 129 router markers as run 01; three clean-up passes in the round's session left them (FLW-0792)

@@ -118,6 +118,8 @@ eco-repair-sector:
 	for name in 6_repair_start 6_1_fill 6_final; do cp $(ECO_RESULTS)/6_final.sdc $(ECO_REPAIR_RESULTS)/$$name.sdc || exit 1; done
 	$(ECO_FLOW) FLOW_VARIANT=repair $(SECTOR_REPAIR_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/lib/repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_repair
+	$(ECO_FLOW) FLOW_VARIANT=repair $(SECTOR_REPAIR_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/lib/route_clean_stage.tcl \
+	  RUN_LOG_NAME_STEM=6_0_clean
 	$(ECO_FLOW) FLOW_VARIANT=repair $(SECTOR_REPAIR_SETTINGS) SKIP_REPORT_METRICS=0 do-6_report do-gds
 
 # The ECO top: the frozen top after its repair round, re-timed and merged with the ECO partition's

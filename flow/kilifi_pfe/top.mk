@@ -111,7 +111,8 @@ TOP_REPAIR_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/repair
 repair-top: final-top
 	$(MAKE) $(TOP_REPAIR_RESULTS)/6_final.odb
 
-$(TOP_REPAIR1_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/repair.tcl flow/lib/route_clean.tcl flow/kilifi_pfe/repair.mk
+$(TOP_REPAIR1_RESULTS)/6_final.odb: $(TOP_FINAL_RESULTS)/6_final.odb flow/lib/repair.tcl flow/lib/route_clean.tcl \
+  flow/lib/route_clean_stage.tcl flow/kilifi_pfe/repair.mk
 	$(call repair-round,$(TOP_FINAL_FLOW),$(TOP_FINAL_RESULTS),$(TOP_REPAIR1_RESULTS),$(TOP_REPAIR_SETTINGS),repair_1)
 
 # The second round runs alone in make signoff, after the other lanes have ended, on 14 threads,

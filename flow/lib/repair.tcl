@@ -230,12 +230,11 @@ if {![design_is_routed]} {
 }
 
 # The router can also end with markers that its own passes no longer clear. On the make signoff
-# run of commit 2e6dc86 the first top round ended with 129, most at the input pins of the clock
-# tree's BUFx24 buffers, whose nets carry a non-default rule. Sign-off's own check passed that
-# database, but the round must meet the router's rules, so the nets are routed again from scratch
-# and a marker that stays fails the round.
-source [file join [file dirname [info script]] route_clean.tcl]
-clean_route_markers $::env(REPORTS_DIR)/repair_route_drc.rpt $::env(REPORTS_DIR)/repair_clean_drc.rpt 3
+# runs of commits 2e6dc86 and 849e61c the first top round ended with 129, most at the input pins
+# of the clock tree's BUFx24 buffers, whose nets carry a non-default rule. Sign-off's own check
+# passed such a database, but the round must meet the router's rules: the step that follows the
+# round, route_clean_stage.tcl, routes those nets again in a session of its own and fails if a
+# marker stays. Its report is the one that the last routing above wrote.
 
 filler_placement $::env(FILL_CELLS)
 global_connect

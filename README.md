@@ -6,7 +6,7 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with.
 
-Release 1.0 has not been made. Release run 01 (record `runs/signoff-release-01.rst`), `make signoff` with `--release` from a clean checkout of commit `2e6dc86`, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one. Its top did not finish: the second repair round was killed for lack of memory by two router checks run beside it. Those checks were looking into 129 router markers that the first round had ended with and let pass. Sign-off's routing check passes that database, but the repair round now routes the nets of any marker again and fails if one stays.
+Release 1.0 has not been made. Two release runs, `make signoff` with `--release` from a clean checkout of one commit, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one, and stopped at the top's first repair round. In release run 01 (record `runs/signoff-release-01.rst`, commit `2e6dc86`) the round ended with 129 router markers and the second round was killed for lack of memory by checks run beside it. In release run 02 (record `runs/signoff-release-02.rst`, commit `849e61c`) the round repeated run 01 line for line, and the clean-up that had been added in between could not clear the markers in the round's own session, so the round failed (`FLW-0792`). The same clean-up clears them in one pass in a session of its own at the same thread count; it is now a step of its own after each repair round.
 
 ## Targets
 
@@ -42,7 +42,7 @@ Figures name their run. The end-to-end run is `make signoff` from a clean checko
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, end-to-end run |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage` |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 16 passed in 21.0 minutes at commit `d618523`, on 7 cores beside a repair round (18.0 minutes at `91f3dba`); later commits change the run record and this README only | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 16 passed in 20.4 minutes at commit `849e61c`, on 7 cores beside the partition's build in release run 02 (21.0 minutes at `d618523`) | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's 39,307 cells down by unit.
 
@@ -62,12 +62,12 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 
 ## Open
 
-- Release 1.0: no `make signoff` has yet run as one commit from start to end with `--release`. Release run 01 signed off both partitions and stopped at the top (see above). The end-to-end run had its checkout moved three times, its second repair round started by hand, 14 threads instead of 8 for that round, and `--record` in place of `--release`. Its figures are now in `runs/signoff.csv`, which a release run compares with.
+- Release 1.0: no `make signoff` has yet run as one commit from start to end with `--release`. Release runs 01 and 02 signed off both partitions and stopped at the top (see above). The end-to-end run had its checkout moved three times, its second repair round started by hand, 14 threads instead of 8 for that round, and `--record` in place of `--release`. Its figures are in `runs/signoff.csv`, which a release run compares with.
 - The ECO top is the frozen top, byte for byte, with the ECO partition's views; it was not repaired, since nothing at the top needed it. Its `[frozen]` comparison starts from the frozen top's DEF, since sign-off refuses a start database equal to the final one, and so does not keep the outline (a DEF gives the core as the span of the spine's rows); the placement check reports both areas.
 - In the run's checkout, sign-off's `lock` check said N/A (nothing to compare with there). In the project's own checkout it passes on the same files.
 - The top-level case of the RCS gate (`tests/rcs_gate`, thresholds set by configuration packets, run on the ECO's RTL) is an own test. The ECO top's sign-off bench still runs only the frozen cases, so its coverage and mutants never see a configured gate at the top. Thresholds are the same in every sector, since the spine sends every configuration word to all four.
 - Four-state run and ingress probe on the routed netlists: both pass with the partition's final netlist and the top's netlists up to detailed routing (gate-level run 01), but have not yet run on the top's final netlist after its repair round. `make signoff` now runs them on it.
-- In release run 01 the top's first repair round ended with 129 router markers, most at the input pins of clock-tree buffers that it had not changed, on nets with a non-default rule; the cause is not known, and sign-off's routing check passes that database. The round's new clean-up cleared them in one pass on a copy of that database, but no top has been built with it, and the top and ECO top sign-off, flat timing, idle power, hold-buffer census, SLVT share, routed placement checks and hand-off views of a single-commit run are still to come.
+- In release runs 01 and 02 the top's first repair round ended with the same 129 router markers, most at the input pins of clock-tree buffers that it had not changed, on nets with a non-default rule; the cause is not known, and sign-off's routing check passes such a database. Routed again in the round's own session (release run 02, 8 threads), the named nets end with the same 129 markers in each of three passes; routed again in a session that loads the round's written database, they are clean after one pass at 4, 8 and 10 threads. What the round's session keeps that holds them is not known. The clean-up is therefore a step of its own after each round (`flow/lib/route_clean_stage.tcl`); no top has been built with it in a complete run, and the top and ECO top sign-off, flat timing, idle power, hold-buffer census, SLVT share, routed placement checks and hand-off views of a single-commit run are still to come.
 - The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead.
 - The boundary receivers keep their hold buffers, because the top's 40 ps boundary hold allowance also applies to their scan inputs.
