@@ -86,6 +86,18 @@ empty report             ``FLW-0790``, the database left as it was
 no report                ``FLW-0794``, the step fails
 =======================  =========================================================================
 
+The rounds with the step, on run 01's database
+-----------------------------------------------
+
+With the step committed (``95923dd``), the rest of the top's rounds was run by hand in that work
+area, in the order and at the thread counts of ``make signoff``: the first round's final report on
+the cleaned database (8 threads), then the second round (14 threads), its clean-up step and its
+final report. The second round added or resized 8 cells and rerouted 16 nets; its router went
+through markers and cleared them in its own passes (326, 116, 113, 0), so the step that followed
+had nothing to do (``FLW-0790``). It took 16 minutes from start to the end of routing, and its
+report 3 minutes more. No sign-off, GDS or check ran on this database; it shows only that the
+committed rounds reach a clean route from the base top that both release runs built.
+
 What was not run
 ----------------
 

@@ -6,7 +6,7 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 Both levels and the ECO are signed off in an end-to-end `make signoff` from a clean checkout (record `runs/signoff-e2e.rst`): `pfe_sector` SIGNOFF PASS (27 checks), `kilifi_pfe` SIGNOFF PASS (28 checks), and the RCS-gate ECO partition `pfe_sector_eco` SIGNOFF PASS (28 checks) and the ECO top `kilifi_pfe_eco` SIGNOFF PASS (29 checks). Flat timing of both levels' extracted netlists is met in `func`, `shift` and `capture`. That run was not one run of one commit: its checkout moved forward three times while it ran, to commits that changed only files it had not yet read, and the top's second repair round was added and run by hand between its build and sign-off phases. It ran with `--record`, not `--release`, in a checkout where sign-off's lock had nothing to compare with.
 
-Release 1.0 has not been made. Two release runs, `make signoff` with `--release` from a clean checkout of one commit, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one, and stopped at the top's first repair round. In release run 01 (record `runs/signoff-release-01.rst`, commit `2e6dc86`) the round ended with 129 router markers and the second round was killed for lack of memory by checks run beside it. In release run 02 (record `runs/signoff-release-02.rst`, commit `849e61c`) the round repeated run 01 line for line, and the clean-up that had been added in between could not clear the markers in the round's own session, so the round failed (`FLW-0792`). The same clean-up clears them in one pass in a session of its own at the same thread count; it is now a step of its own after each repair round.
+Release 1.0 has not been made. Two release runs, `make signoff` with `--release` from a clean checkout of one commit, gave SIGNOFF PASS for `pfe_sector` (29 checks) and `pfe_sector_eco` (30 checks), lock and record included, with every figure equal to the recorded one, and stopped at the top's first repair round. In release run 01 (record `runs/signoff-release-01.rst`, commit `2e6dc86`) the round ended with 129 router markers and the second round was killed for lack of memory by checks run beside it. In release run 02 (record `runs/signoff-release-02.rst`, commit `849e61c`) the round repeated run 01 line for line, and the clean-up that had been added in between could not clear the markers in the round's own session, so the round failed (`FLW-0792`). The same clean-up clears them in one pass in a session of its own at the same thread count; it is now a step of its own after each repair round. Run by hand on a copy of run 01's first-round database with that step, the top's first round was clean after one pass and its second round (14 threads) routed clean in its own passes; no sign-off ran on that database.
 
 ## Targets
 
