@@ -35,3 +35,5 @@ release-01,partition,signoff,+12.0,0,+10.0,0,0,4679,2e6dc86,make signoff --relea
 release-01,top,repair_1,,,,,129,,2e6dc86,first round ended with 129 router markers that the round let pass; second round killed for lack of memory
 release-02,partition,signoff,+12.0,0,+10.0,0,0,4679,849e61c,make signoff --release: SIGNOFF PASS with lock and record; every figure equal to run 01; ECO partition likewise
 release-02,top,repair_1,,,,,129,,849e61c,same 129 router markers as run 01; three clean-up passes in the round's session left them (FLW-0792)
+release-03,partition,signoff,+12.0,0,+10.0,0,0,4679,00b0ee1,make signoff --release: SIGNOFF PASS with lock and record; every figure equal to runs 01 and 02; ECO partition likewise (+6.5 ps setup)
+release-03,top,signoff,+12.8,0,+4.8,0,0,6437,00b0ee1,release 1.0: SIGNOFF PASS with --release; clean-up step cleared the first round's 129 markers in one pass; flat +8.3 ps setup +5.0 ps hold; ECO top SIGNOFF PASS (+2.5 ps hold); 30 steps passed
