@@ -42,7 +42,7 @@ Every figure is from release run 03 (commit `00b0ee1`) unless its row names anot
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, release run 03 |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage`, release run 03 |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, release run 03; by unit in `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03 | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's 39,307 cells down by unit.
 
