@@ -104,7 +104,7 @@ A sector holds at most 256 pillars, one per occupied cell, and eight point slots
 3. If the pillar of ``c`` has a free slot, the detection goes to the free slot with the lowest number.
 4. If all eight slots are in use, the detection replaces the oldest point. Age is ``(frame number - tag) mod 4``. Among slots of equal greatest age, the lowest-numbered slot is replaced.
 
-The point is stored with the corrected Doppler (see `Doppler correction`_). Back-to-back detections to one cell, or to cells that share one word of the cell map (cells ``8k`` to ``8k+7``), are handled exactly as if they had arrived far apart. A sector takes a detection every second cycle when detections arrive back to back, including such hits.
+The point is stored with the corrected Doppler (see `Doppler correction`_). Back-to-back detections to one cell, or to cells that share one word of the cell map (cells ``8k`` to ``8k+7``), are handled exactly as if they had arrived far apart. A sector takes a detection every second cycle when its detections arrive back to back, at ``dsp_*`` as at the partition's ``in_*``, including such hits.
 
 Doppler correction
 ------------------

@@ -48,7 +48,7 @@ reset pipe and top-level buffers and tie               14      2      < 0.1%
 total                                                  40,061  8,049  100%
 =====================================================  ======  =====  ======
 
-The FIFOs explain most of the difference. Their storage is 5,944 flops, 74% of the top's flops: six beats of 141 bits in each egress station, eight words of 64 bits in each south station and ten in each north station, and four words in the ingress skid buffer. The depths follow from the round trips of the registered ready signals (see Taps and idle), so a station cannot be made shallower without losing its rate of one word a cycle. ASAP7 has no flop with an enable, so every stored bit also takes a multiplexer that holds it and its share of the read multiplexer. Each station has 5.6 to 5.9 cells for every bit it stores, and the spine and egress stations together take 32,390 cells, 81% of the top. The Doppler correction and its table add 2,824 cells, for a radix-4 Booth multiply of the 16-bit velocity by the 15-bit cosine in a nine-row carry-save tree, 382 flops over its four stages, and a 256-entry cosine table in gates. All the other units together take 4,847 cells.
+The FIFOs explain most of the difference. Their storage is 5,944 flops, 74% of the top's flops: six beats of 141 bits in each egress station, eight words of 64 bits in each south station and thirteen in each north station, and four words in the ingress skid buffer. The depths follow from the round trips of the registered ready signals (see Taps and idle), so a station cannot be made shallower without losing its rate of one word a cycle. ASAP7 has no flop with an enable, so every stored bit also takes a multiplexer that holds it and its share of the read multiplexer. Each station has 5.6 to 5.9 cells for every bit it stores, and the spine and egress stations together take 32,390 cells, 81% of the top. The Doppler correction and its table add 2,824 cells, for a radix-4 Booth multiply of the 16-bit velocity by the 15-bit cosine in a nine-row carry-save tree, 382 flops over its four stages, and a 256-entry cosine table in gates. All the other units together take 4,847 cells.
 
 Top units
 ---------
@@ -145,6 +145,17 @@ Taps and idle
 A partition's ``idle`` is high when it holds no word, no beat and no work. It counts its port registers and FIFOs as work and is 0 in and right after reset, on both sides of the link. A tap closes only when the spine holds nothing for its partition, at least 8 cycles have passed since the spine last sent that partition a word, and the spine's copy of ``idle`` is high. The 8 cycles cover the trip of a word from the spine's port-side register into the partition's input FIFO (two edges) and the return of ``idle`` low through the partition's and the spine's registers (two more), with margin. A plain rule of seeing ``idle`` low and then high after each word is not enough, because ``idle`` can still be high from earlier work while the word is on its way, and the tap would then close on it. After reset the taps stay forced on until every partition's ``in_ready`` has been seen high.
 
 Ready is registered on both sides of every boundary, so a receiver keeps getting beats for a round trip after it lowers ready. Every receiving port (the partition input, each egress station, and the spine stations) has a FIFO with room for the round trip, and its ready means that much free space.
+
+A spine station raises its ready when it holds at most its margin, the words beyond the round trip, and its next word arrives a round trip later: 7 cycles at the south stations and 9 at the north stations, which also pass the relay twice. The margin must keep the partition supplied until then. In a back-to-back stream the partition's input rule (five free entries of eight) makes it take seven words in seven cycles and then none for seven, so the station drains in bursts. The margins come from a simulation of such a stream into each sector (``tests/station_margin``), which counts the words in the partition's input FIFO whenever its scatter takes a detection:
+
+========  ==========  ==========================================================  ======
+stations  round trip  fewest words in the partition's FIFO at a take              margin
+========  ==========  ==========================================================  ======
+south     7           1 at a margin of 0, 2 at margins of 1 to 6                  1
+north     9           runs dry at margins of 1 and 2, 1 at 3, 2 at 4 to 6         4
+========  ==========  ==========================================================  ======
+
+With these margins every partition keeps one word behind the one it takes, so a sector takes a detection every second cycle at ``dsp_*`` as at its ``in_*``. The south stations hold 8 words and the north stations 13. The check fails if a sector keeps fewer than two words at a take.
 
 Timing budgets
 --------------

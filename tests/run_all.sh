@@ -38,6 +38,9 @@ run sram env OUT="$OUT/sram" tests/sram/run.sh
 run ingress env OUT="$OUT/ingress" tests/ingress/run.sh
 reject ingress_rejects_queued_word 'FAIL: 4 sectors over 10 cycles' \
   env OUT="$OUT/ingress_queued" CASE=tests/cases/ingress/queued.hex tests/ingress/run.sh
+run station_margin env OUT="$OUT/station_margin" tests/station_margin/run.sh
+reject station_margin_rejects_north_3 'FAIL: sector 1 keeps 1 words at a take' \
+  env OUT="$OUT/station_margin_north_3" MARGINS="1 3" tests/station_margin/run.sh
 run fourstate env OUT="$OUT/fourstate" tests/fourstate/run.sh
 reject fourstate_rejects_missing_reset 'cycles with an unknown control output' \
   env OUT="$OUT/fourstate_no_reset" CASE=tests/cases/fourstate/no_reset.hex tests/fourstate/run.sh

@@ -19,12 +19,17 @@ module kilifi_pfe (
 
   // Round trip from a station's occupancy to the last word that can still
   // arrive: its ready register, the parser register, four Doppler stages and
-  // the push. A north station adds its relay in both directions. One entry
-  // above the round trip keeps a stream of one word a cycle going.
+  // the push. A north station adds its relay in both directions. The margin
+  // above the round trip is what the station still holds when its ready rises.
+  // It must last until the refill arrives, while the partition takes a stream
+  // in bursts of seven words every fourteen cycles: the north refill is two
+  // cycles longer, so the north stations need three more words.
   localparam int SOUTH_ROUND_TRIP = 7;
   localparam int NORTH_ROUND_TRIP = 9;
-  localparam int SOUTH_STATION_DEPTH = SOUTH_ROUND_TRIP + 1;
-  localparam int NORTH_STATION_DEPTH = NORTH_ROUND_TRIP + 1;
+  localparam int SOUTH_MARGIN = 1;
+  localparam int NORTH_MARGIN = 4;
+  localparam int SOUTH_STATION_DEPTH = SOUTH_ROUND_TRIP + SOUTH_MARGIN;
+  localparam int NORTH_STATION_DEPTH = NORTH_ROUND_TRIP + NORTH_MARGIN;
 
   logic                spine_rst_n;
   logic                startup_done;
