@@ -157,7 +157,7 @@ address         data
 0x20            shift ``S`` in bits [3:0]
 ==============  ==================================================================
 
-All weights, biases and the shift are 0 after reset. Addresses 0x30 to 0x3F hold the RCS thresholds of the ECO partition (see `RCS gate (ECO partition only)`_), and the frozen partition ignores them.
+Bits [53:48] of a configuration word, and the data bits that its address does not use, are reserved. All weights, biases and the shift are 0 after reset. Addresses 0x30 to 0x3F hold the RCS thresholds of the ECO partition (see `RCS gate (ECO partition only)`_), and the frozen partition ignores them.
 
 Grid beats
 ----------
@@ -202,9 +202,9 @@ port               dir    width   meaning
 ``scan_out``       out    16      scan chain outputs, 0 until scan is inserted
 =================  =====  ======  ====================================================
 
-Every port is registered inside the partition, and the spine registers every signal on its side too. On both links a beat is transferred in every cycle in which valid is high. Ready is a permission that the sender sees up to two cycles late, so a receiver lowers it while it still has room for at least four more beats, and never loses a beat. A sender sends only while its registered copy of ready is high.
+Every port is registered inside the partition, and the spine registers every signal on its side too. After its clock has stopped, the partition needs no clock edge before the one on which a word is transferred. On both links a beat is transferred in every cycle in which valid is high. Ready is a permission that the sender sees up to two cycles late, so a receiver lowers it while it still has room for at least four more beats, and never loses a beat. A sender sends only while its registered copy of ready is high.
 
-Sector words have the layout of the DSP beats with these differences. A detection carries the corrected Doppler ``D'`` in bits [23:12]. A START is one word, bits [63:62] = 01 and bits [31:0] = the pose delta as in the DSP's second beat. END and configuration words are as the DSP sends them. The spine sends a sector only its own detections, and every START, END and configuration word, each in DSP order. It sends no START while a frame is open without an END ahead of it, and no END without an open frame.
+Sector words have the layout of the DSP beats with these differences. A detection carries the corrected Doppler ``D'`` in bits [23:12]. A START is one word, bits [63:62] = 01, bits [61:32] reserved and bits [31:0] = the pose delta as in the DSP's second beat. END and configuration words are as the DSP sends them. The spine sends a sector only its own detections, and every START, END and configuration word, each in DSP order. It sends no START while a frame is open without an END ahead of it, and no END without an open frame.
 
 Partition grid beats hold the 16 features in bits [127:0], the cell index in [139:128], and in bit 140 a flag that marks cell 4095. Beats come in ascending cell order, one per cell, 4,096 per END.
 
@@ -246,7 +246,7 @@ A gated detection leaves the sector exactly as if it had not been sent. It takes
 ==============  ==================================================================
 address         data
 ==============  ==================================================================
-0x30 to 0x3F    threshold of band ``b`` = address - 48: ``T[b]`` in bits [7:0], unsigned, bits [47:8] ignored
+0x30 to 0x3F    threshold of band ``b`` = address - 48: ``T[b]`` in bits [7:0], unsigned
 ==============  ==================================================================
 
 Every threshold is 0 after reset, and a reset returns them to 0 with the rest of the configuration. Since no RCS is below 0, an ECO partition whose thresholds have not been written gives exactly the grids of the frozen partition. A threshold of 255 keeps only RCS 255, so no band can be closed completely.

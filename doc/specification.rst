@@ -87,7 +87,9 @@ port registers             every ``in_*``, ``out_*``, ``idle`` and ``rst_n`` bit
 ``pfe_output_stage``       output FIFO and the dense cell-order stream
 =========================  ===============================================================================
 
-C sets how many of the 16 channels are computed each cycle, so a point takes 16/C cycles. A full partition of 2,048 points takes 2,048 x 16/C cycles of compute, which is 16,384 at C = 2.
+C sets how many of the 16 channels are computed each cycle, so a point takes 16/C cycles, rounded up (6 at C = 3). A pillar of n points takes at least n x 16/C cycles. The output stage has two result entries (``RESULT_DEPTH``), and a pillar holds one from its first point until its beat leaves the result FIFO, n x 16/C + 11 cycles later. A run of adjacent n-point pillars therefore takes the larger of n x 16/C and (n x 16/C + 11)/2 cycles a pillar on average. One-point pillars take 9.5 cycles each at C = 2, 8.5 at C = 3 and 7.5 at C = 4. The bank words of a pillar are read while the pillar before it issues its last point, so the fetch adds no time.
+
+A full partition of 2,048 points takes 2,048 x 16/C cycles of compute, which is 16,384 at C = 2. A full partition whose pillars are spread over the cell order encodes in about that time. With the pillars packed at one end, the 3,840 zero beats of the other cells are added.
 
 C cannot be 1. Take the worst frame for the grid-out bound, in which all 256 full pillars of every sector sit at the end of the cell order. The 15,360 zero beats of the other cells leave through the one NPU port first, and only then can the compute of the full cells be sent. That is about 15,360 + 2,048 x 16 = 48,100 cycles at C = 1, over the 40,000-cycle limit, and about 31,700 at C = 2. C is therefore 2, 3 or 4, and it is set at the first synthesis to bring the partition nearest 24,000 cells.
 
