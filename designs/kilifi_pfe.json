@@ -38,7 +38,8 @@
                          "+test=gaps",
                          "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
                          "+test=merge",
-                         "+test=aging"]},
+                         "+test=aging",
+                         "+test=rate"]},
   "spec": "doc/specification.rst",
   "model": "model/pfe_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "pfe_sector"],

@@ -39,6 +39,7 @@
                          "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
                          "+test=merge",
                          "+test=aging",
+                         "+test=rate",
                          "+cases=eco +test=rcs_gate",
                          "+cases=eco +test=rcs_gate_order +verilator+rand+reset+2 +verilator+seed+13"]},
   "spec": "doc/specification.rst",

@@ -38,7 +38,7 @@
                          "+cases=metal +test=gaps",
                          "+cases=metal +test=reset +verilator+rand+reset+2 +verilator+seed+11",
                          "+cases=metal +test=merge",
-                         "+cases=metal +test=aging",
+                         "+cases=metal +test=aging,rate",
                          "+cases=metal +test=rcs_gate",
                          "+cases=metal +test=rcs_gate_order +verilator+rand+reset+2 +verilator+seed+13",
                          "+cases=metal +test=rounding"]},

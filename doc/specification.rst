@@ -18,7 +18,7 @@ Levels
 =========  ===============  ==========================================================  ======  ==================
 level      module           instances                                                   macros  cells at synthesis
 =========  ===============  ==========================================================  ======  ==================
-top        ``kilifi_pfe``   1                                                           0       39,307
+top        ``kilifi_pfe``   1                                                           0       41,685
 partition  ``pfe_sector``   ``u_sector_0`` (SE), ``u_sector_1`` (NE),                   11      32,592 each
                             ``u_sector_2`` (NW), ``u_sector_3`` (SW)
 =========  ===============  ==========================================================  ======  ==================
@@ -28,27 +28,27 @@ Sector n holds the azimuth bins whose top two bits equal n. The east pair is pla
 Size
 ~~~~
 
-The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and top run 05 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition of run 04 and 36,114 in the top of run 05.
+The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end run 02 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition of run 04 and 36,114 in the top of run 05.
 
-The top is about 2.5 times its estimate. To see where the cells go, we synthesized the top RTL of run 05 again with the flow's top settings, except that every unit below was kept as a module of its own (``SYNTH_WRAPPERS`` extended by the unit modules). The kept boundaries block some optimization, so the units add up to 754 cells more than the flat synthesis of run 05. The flop count is the same in both. Every unit's count includes its clock gate.
+The top is about 2.6 times its estimate. To see where the cells go, ``make units-top`` synthesizes the top RTL again with the flow's top settings, except that every unit below is kept as a module of its own (``SYNTH_WRAPPERS`` extended by the unit modules), and counts each unit's cells and flops (``scripts/unit_cells.py``). The kept boundaries change what synthesis can share, so the units add up to 406 cells fewer than the flat synthesis. The flop count, 8,433, is the same in both. Every unit's count includes its clock gate.
 
 =====================================================  ======  =====  ======
 unit                                                   cells   flops  share
 =====================================================  ======  =====  ======
-spine stations (``u_station_0`` to ``u_station_3``)    13,486  2,748  33.7%
-egress stations (``u_egress_0`` to ``u_egress_3``)     18,904  3,996  47.2%
-egress merge (``u_merge``)                             2,311   442    5.8%
-Doppler correction without its table (``u_doppler``)   2,077   382    5.2%
-cosine table (``u_doppler.u_cosine_table``)            747     0      1.9%
-packet parser (``u_parser``)                           509     102    1.3%
-ingress port (``u_ingress``)                           1,650   329    4.1%
+spine stations (``u_station_0`` to ``u_station_3``)    14,704  3,132  35.6%
+egress stations (``u_egress_0`` to ``u_egress_3``)     18,904  3,996  45.8%
+egress merge (``u_merge``)                             2,311   442    5.6%
+Doppler correction without its table (``u_doppler``)   2,077   382    5.0%
+cosine table (``u_doppler.u_cosine_table``)            747     0      1.8%
+packet parser (``u_parser``)                           509     102    1.2%
+ingress port (``u_ingress``)                           1,650   329    4.0%
 sector router (``u_router``)                           75      0      0.2%
 partition taps (``u_tap_0`` to ``u_tap_3``)            288     48     0.7%
 reset pipe and top-level buffers and tie               14      2      < 0.1%
-total                                                  40,061  8,049  100%
+total                                                  41,279  8,433  100%
 =====================================================  ======  =====  ======
 
-The FIFOs explain most of the difference. Their storage is 5,944 flops, 74% of the top's flops: six beats of 141 bits in each egress station, eight words of 64 bits in each south station and thirteen in each north station, and four words in the ingress skid buffer. The depths follow from the round trips of the registered ready signals (see Taps and idle), so a station cannot be made shallower without losing its rate of one word a cycle. ASAP7 has no flop with an enable, so every stored bit also takes a multiplexer that holds it and its share of the read multiplexer. Each station has 5.6 to 5.9 cells for every bit it stores, and the spine and egress stations together take 32,390 cells, 81% of the top. The Doppler correction and its table add 2,824 cells, for a radix-4 Booth multiply of the 16-bit velocity by the 15-bit cosine in a nine-row carry-save tree, 382 flops over its four stages, and a 256-entry cosine table in gates. All the other units together take 4,847 cells.
+The FIFOs explain most of the difference. Their storage is 6,328 flops, 75% of the top's flops: six beats of 141 bits in each egress station, eight words of 64 bits in each south station and thirteen in each north station, and four words in the ingress skid buffer. The depths follow from the round trips of the registered ready signals and, at the spine stations, from the margin that keeps a partition supplied (see Taps and idle), so a station cannot be made shallower without losing its rate. ASAP7 has no flop with an enable, so every stored bit also takes a multiplexer that holds it and its share of the read multiplexer. Each station has 5.2 to 5.9 cells for every bit it stores, and the spine and egress stations together take 33,608 cells, 81% of the top. The Doppler correction and its table add 2,824 cells, for a radix-4 Booth multiply of the 16-bit velocity by the 15-bit cosine in a nine-row carry-save tree, 382 flops over its four stages, and a 256-entry cosine table in gates. All the other units together take 4,847 cells.
 
 Top units
 ---------
@@ -227,6 +227,7 @@ target                                                  limit                   
 ======================================================  ========================================  ===================================================
 full grid out after END, NPU always ready               40,000 cycles                             top bench, ``FIGURE grid_out_cycles``
 scatter rate with back-to-back same-word and same-cell  2 cycles a point                          partition bench, ``FIGURE scatter_interval_cycles``
+scatter rate at ``dsp_*``, back to back, each sector    N detections in 2N - 2 cycles             top bench, ``FIGURE rate_sector_0`` to ``_3``
 ingress capture to partition port register              10 cycles                                 own probe simulation
 idle standard-cell power                                15% of full load                          own script on the workload
 SLVT share                                              28%                                       own script

@@ -17,6 +17,7 @@ module kilifi_pfe_tb;
   localparam int ROUND_ROBIN_ROUNDS = 3;
   localparam int FLOOD_HELD_CYCLES = 16;
   localparam int FLOOD_LIMIT = 4000;
+  localparam int DETECTION_SPACING = 2;
 
   localparam logic [7:0] OP_HEADER = 8'hA5;
   localparam logic [3:0] OP_SEND = 4'h1;
@@ -28,6 +29,9 @@ module kilifi_pfe_tb;
   localparam logic [3:0] OP_WAIT_BEATS = 4'h7;
   localparam logic [3:0] OP_FLOOD = 4'h9;
   localparam logic [3:0] OP_FINISH = 4'hF;
+
+  localparam logic [3:0] MARK_SCATTER_START = 4'd5;
+  localparam logic [3:0] MARK_SCATTER_STOP = 4'd6;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_PATTERN = 1;
@@ -109,6 +113,14 @@ module kilifi_pfe_tb;
   int           round_robin_left;
   int           round_robin_skip;
   int           previous_sector;
+
+  // Detection rate at dsp_*
+  logic         rate_window_open;
+  int           rate_sector;
+  int           rate_expected;
+  int           rate_transfers;
+  longint       rate_first_cycle;
+  longint       rate_last_cycle;
 
   // NPU ready generator
   int           ready_mode;
@@ -212,6 +224,23 @@ module kilifi_pfe_tb;
     return count;
   endfunction
 
+  task automatic close_rate_window();
+    longint span;
+    longint limit;
+    span = rate_last_cycle - rate_first_cycle;
+    limit = longint'(DETECTION_SPACING) * (rate_expected - 1);
+    rate_window_open = 1'b0;
+    $display("FIGURE rate_sector_%0d %0d", rate_sector, span);
+    $display("sector %0d: %0d detections in %0d cycles at dsp_*, limit %0d", rate_sector, rate_transfers, span, limit);
+    if (rate_transfers != rate_expected) begin
+      fail($sformatf("sector %0d: %0d detections timed at dsp_*, the case sent %0d", rate_sector, rate_transfers,
+                     rate_expected));
+    end else if (span > limit) begin
+      fail($sformatf("sector %0d took %0d cycles for %0d back-to-back detections at dsp_*, limit %0d", rate_sector,
+                     span, rate_expected, limit));
+    end
+  endtask
+
   task automatic print_mark(input int code);
     case (code)
       1: $display("FIGURE load_start_ns %0.3f", $realtime);
@@ -291,6 +320,12 @@ module kilifi_pfe_tb;
     round_robin_skip = 0;
     previous_sector = 0;
     flood_held = 0;
+    rate_window_open = 1'b0;
+    rate_sector = 0;
+    rate_expected = 0;
+    rate_transfers = 0;
+    rate_first_cycle = 0;
+    rate_last_cycle = 0;
     reset_age = 0;
     awaiting_ready = 1'b0;
     cycles_since_release = 0;
@@ -370,6 +405,14 @@ module kilifi_pfe_tb;
         grid_figure[closed_grids] = send_figure;
         closed_grids++;
       end
+    end
+    if (dsp_transfer && rate_window_open) begin
+      if (dsp_data[63:62] != 2'b00 || int'(dsp_data[55:54]) != rate_sector) begin
+        fail($sformatf("beat %h timed as a detection of sector %0d", dsp_data, rate_sector));
+      end
+      if (rate_transfers == 0) rate_first_cycle = cycle;
+      rate_last_cycle = cycle;
+      rate_transfers++;
     end
 
     // NPU side
@@ -502,7 +545,16 @@ module kilifi_pfe_tb;
           advance = 1'b1;
         end
         OP_MARK: begin
-          print_mark(int'(op_data[3:0]));
+          if (op_data[3:0] == MARK_SCATTER_START) begin
+            rate_window_open = 1'b1;
+            rate_sector = int'(op_data[5:4]);
+            rate_expected = int'(op_data[31:16]);
+            rate_transfers = 0;
+          end else if (op_data[3:0] == MARK_SCATTER_STOP) begin
+            close_rate_window();
+          end else begin
+            print_mark(int'(op_data[3:0]));
+          end
           advance = 1'b1;
         end
         OP_WAIT_BEATS: begin

@@ -9,11 +9,12 @@ file                  change
 ``model.patch``       reference model: feature 3 is ``sat8(floor((D' + 8) / 2^4))``. ``SectorModel`` and ``TopModel`` take ``rounding``, which is on by default, and ``rounding=False`` gives the floor of the frozen and RCS-gate partitions
 ``test_model.patch``  model tests: the twelve edges of the interface document on both models, the register form against the model for every ``D'``, the edges at the ports, a point at every age, a pillar maximum that the rounding changes, and ``D'`` set through the ego velocity at the top
 ``rtl.patch``         partition RTL: ``u_scatter.b_point[35:28]`` loads ``a_point[35:28] + a_point[27]``, held at 127, in place of ``a_point[35:28]``
+``tb.patch``          top bench: ``+test=a,b`` runs several cases in one run, as in the partition bench
 ``gen_cases.patch``   case generator: the four partition cases and the top case of the rounding, and a copy of every frozen and RCS-gate case with the rounding model's grids, written into ``tests/cases/metal/pfe_sector`` and ``tests/cases/metal/kilifi_pfe``
 ``apply.sh``          runs ``eco/apply.sh`` into a new folder, then applies the patches above in order
 ====================  ==============================================================================
 
-The benches need no patch, because ``+cases=metal`` already reads its cases from ``tests/cases/metal``. We build the copy and run the model tests in it like this::
+Both benches read their cases from ``tests/cases/metal`` with ``+cases=metal``. The top bench also takes a list of cases, because the metal top has thirteen top cases and sign-off allows a bench twelve runs. We build the copy and run the model tests in it like this::
 
     eco/metal/apply.sh $TREE
     python3 $TREE/tests/test_model.py

@@ -134,3 +134,14 @@ bump-sources:
 	BUMP_ODB=$(TOP_FINAL_RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/bump_sources.tcl \
 	  > $(TOP_FINAL_BUILD)/bump_sources.txt
 	python3 scripts/update_bump_sources.py signoff/kilifi_pfe.toml $(TOP_FINAL_BUILD)/bump_sources.txt
+
+# Cells and flops by unit for the specification's Size section: the top synthesized again with
+# every unit kept as a module of its own, which blocks some optimization across them.
+TOP_UNITS := pfe_reset_pipe* pfe_clock_gate* pfe_spine_station* pfe_egress_station* pfe_egress_merge* \
+  pfe_doppler_correction* pfe_cosine_table* pfe_packet_parser* pfe_ingress_port* pfe_sector_router* \
+  pfe_partition_tap*
+.PHONY: units-top
+units-top: abstract-sector-place
+	$(TOP_FLOW) FLOW_VARIANT=units 'SYNTH_WRAPPERS=$(TOP_UNITS)' synth
+	python3 scripts/unit_cells.py $(TOP_BUILD)/results/asap7/kilifi_pfe/units/1_2_yosys.v \
+	  | tee $(TOP_BUILD)/results/asap7/kilifi_pfe/units/unit_cells.txt

@@ -45,6 +45,10 @@ MARK_IDLE_END = 4
 MARK_SCATTER_START = 5
 MARK_SCATTER_STOP = 6
 
+# Detections that each sector gets back to back in the top rate run, and the idle cycles after them
+RATE_DETECTIONS = 512
+RATE_DRAIN_CYCLES = 300
+
 STIM_DEPTH = 32768
 EXPECT_DEPTH = 32768
 GRID_LIMIT = 64
@@ -137,6 +141,13 @@ class TopCase(Case):
         flags = (FLAG_HOLD if hold else 0) | (FLAG_KEEP if keep else 0)
         self.op(OP_RESET | flags, cycles | (len(self.grids) << 32), cycles + 400)
         self.model.reset()
+
+    def timed(self, sector, words):
+        # the bench times their transfers at dsp_* from the first to the last
+        self.op(OP_MARK, MARK_SCATTER_START | (sector << 4) | (len(words) << 16))
+        for word in words:
+            self.send(word)
+        self.mark(MARK_SCATTER_STOP)
 
     def flood(self, word):
         # The bench offers the word again after each transfer until dsp_ready has held it off,
@@ -490,6 +501,36 @@ def top_aging(rng):
     return case
 
 
+def top_rate(rng):
+    case = TopCase("rate")
+    case.configure(random_configuration(rng))
+    case.start(rng.randint(-5000, 5000), random_pose(rng))
+
+    # One sector at a time, the others silent. Random cells, a run on one cell that fills its
+    # pillar and replaces points, and a run on the lanes of one map word, all within the
+    # 256 pillars so that no detection is dropped.
+    for sector in range(m.SECTORS):
+        cells = rng.sample(range(m.CELLS), 200)
+        word = 8 * rng.randrange(m.CELLS // 8)
+        stream = [rng.choice(cells) for _ in range(RATE_DETECTIONS - 40)]
+        same_cell = [rng.choice(cells)] * 16
+        same_word = [word + rng.randrange(8) for _ in range(24)]
+        place = rng.randrange(len(stream))
+        stream[place:place] = same_cell
+        place = rng.randrange(len(stream))
+        stream[place:place] = same_word
+        case.timed(sector, [random_detection(rng, sector, cell) for cell in stream])
+
+        # the spine and the partition empty before the next sector's stream
+        case.idle(RATE_DRAIN_CYCLES)
+    assert all(sector.dropped == 0 for sector in case.model.sectors)
+    assert all(sector.replaced > 0 for sector in case.model.sectors)
+    case.end()
+    case.wait_grids()
+    case.finish()
+    return case
+
+
 # Partition runs
 
 def sector_rate(rng, name, same_cell):
@@ -724,7 +765,7 @@ def sector_frames(rng):
     return case
 
 
-TOP_RUNS = ["workload", "packed_start", "packed_end", "burst", "frames", "gaps", "reset", "merge", "aging"]
+TOP_RUNS = ["workload", "packed_start", "packed_end", "burst", "frames", "gaps", "reset", "merge", "aging", "rate"]
 SECTOR_RUNS = ["same_word", "same_cell", "encode", "one_cell", "reuse", "stalls", "reset", "frames", "pillars"]
 
 
@@ -744,6 +785,7 @@ def main():
         top_reset(random.Random(107)),
         top_merge(random.Random(108)),
         top_aging(random.Random(109)),
+        top_rate(random.Random(110)),
     ]
     assert [case.name for case in top_cases] == TOP_RUNS
     for case in top_cases:

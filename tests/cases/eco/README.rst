@@ -1,7 +1,7 @@
 RCS-gate ECO cases
 ==================
 
-These cases check the RCS gate of the ECO partition at its ports, as the Kilifi-PFE interface document states it in section RCS gate (ECO partition only). The ten cases in ``pfe_sector/`` run on the partition testbench in the patched copy of the tree, beside the nine frozen partition cases. The two cases in ``kilifi_pfe/`` run on the top testbench of that copy, beside the nine frozen top cases, and set the thresholds with configuration packets at ``dsp_*``. Every case is compared beat by beat with the reference model after its ECO patch.
+These cases check the RCS gate of the ECO partition at its ports, as the Kilifi-PFE interface document states it in section RCS gate (ECO partition only). The ten cases in ``pfe_sector/`` run on the partition testbench in the patched copy of the tree, beside the nine frozen partition cases. The two cases in ``kilifi_pfe/`` run on the top testbench of that copy, beside the ten frozen top cases, and set the thresholds with configuration packets at ``dsp_*``. Every case is compared beat by beat with the reference model after its ECO patch.
 
 The files in ``pfe_sector/`` and ``kilifi_pfe/`` are generated and must not be edited. They are written by ``tests/cases/gen_cases.py`` with ``eco/gen_cases.patch`` applied, which needs the model of ``eco/model.patch``. To make them again, we build a patched copy and copy the new files back::
 
@@ -106,13 +106,13 @@ The frames carry 79 to 94, 47 to 55, 19 to 27, 7 and 15 detections per sector, a
 Top runs
 --------
 
-The top bench of the patched copy takes ``+cases=eco +test=NAME`` to read a case from ``kilifi_pfe/`` here. Without ``+cases`` it reads the frozen cases of ``tests/cases/kilifi_pfe`` exactly as before. The top bench runs one case a run, and the ECO top's sign-off bench (``designs/kilifi_pfe_eco.json``) has these two runs after the nine frozen ones, so eleven of the twelve runs that sign-off allows are in use:
+The top bench of the patched copy takes ``+cases=eco +test=NAME`` to read a case from ``kilifi_pfe/`` here. Without ``+cases`` it reads the frozen cases of ``tests/cases/kilifi_pfe`` exactly as before. The top bench runs one case a run, and the ECO top's sign-off bench (``designs/kilifi_pfe_eco.json``) has these two runs after the ten frozen ones, which fills the twelve runs that sign-off allows:
 
 ===  ==================================================================================
 run  plusargs
 ===  ==================================================================================
-10   ``+cases=eco +test=rcs_gate``
-11   ``+cases=eco +test=rcs_gate_order +verilator+rand+reset+2 +verilator+seed+13``
+11   ``+cases=eco +test=rcs_gate``
+12   ``+cases=eco +test=rcs_gate_order +verilator+rand+reset+2 +verilator+seed+13``
 ===  ==================================================================================
 
 Both cases fail on the frozen RTL on grid features, because the frozen partition ignores threshold words. ``tests/rcs_gate/run.sh`` compiles the top in Icarus with the patched testbench and runs one case (``TEST``, default ``rcs_gate``), and with ``ECO=1`` ``tests/run_all.sh`` runs both cases on the frozen RTL (``DESIGN=designs/kilifi_pfe.json``), where each must fail. Their passing runs on the ECO top are left to the sign-off bench.
