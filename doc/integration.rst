@@ -8,18 +8,18 @@ Instances
 
 ``kilifi_pfe`` has no parameters. ``pfe_sector`` has one, ``CHANNELS_PER_CYCLE``, which is 2 in the hardened partition (see the specification, section Partition units). The netlists carry no parameters, so the value cannot be changed at integration.
 
-The die is 397.872 x 303.210 um and the partition outline 180.360 x 142.290 um (specification, sections Floorplan and RTL freeze). The partition's LEF is drawn as the east instance, with every pin on its west edge. The east pair is placed R0 and the west pair MY, so every port edge faces the spine. The partition must never be rotated by 90 degrees, because its SRAMs keep their poly orientation only under R0, MY, MX and R180.
+The die is 399.600 x 303.210 um and the partition outline 180.360 x 142.290 um (specification, sections Floorplan and RTL freeze). The partition's LEF is drawn as the east instance, with every pin on its west edge. The east pair is placed R0 and the west pair MY, so every port edge faces the spine. The partition must never be rotated by 90 degrees, because its SRAMs keep their poly orientation only under R0, MY, MX and R180.
 
 ==============  ======  ===================  ===========  ====================
 instance        sector  place                orientation  lower left (um)
 ==============  ======  ===================  ===========  ====================
-``u_sector_0``  0       south-east           R0           216.432, 10.800
-``u_sector_1``  1       north-east           R0           216.432, 159.840
+``u_sector_0``  0       south-east           R0           218.160, 10.800
+``u_sector_1``  1       north-east           R0           218.160, 159.840
 ``u_sector_2``  2       north-west           MY           1.080, 159.840
 ``u_sector_3``  3       south-west           MY           1.080, 10.800
 ==============  ======  ===================  ===========  ====================
 
-The positions are those that the top's floorplan script computed in top run 05. The script derives them from the partition's LEF and the channel settings, so they move only if the outline does. In that run the spine was 34.992 um wide (x 181.440 to 216.432), the channel along the south edge 9.72 um and the channel between the north and south pairs 6.75 um. The script fails if either channel exceeds 10 um. Sector n holds the azimuth bins whose top two bits equal n (specification, section Levels).
+The positions are those that the top's floorplan script computed in end-to-end run 02. The script derives them from the partition's LEF, the channel settings and the spine's width, which follows the top's cell area, so they move if the outline or the spine's logic changes. In that run the spine was 36.720 um wide (x 181.440 to 218.160), the channel along the south edge 9.72 um and the channel between the north and south pairs 6.75 um. The script fails if either channel exceeds 10 um. Sector n holds the azimuth bins whose top two bits equal n (specification, section Levels).
 
 Pins
 ----

@@ -28,7 +28,7 @@ Sector n holds the azimuth bins whose top two bits equal n. The east pair is pla
 Size
 ~~~~
 
-The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end run 02 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition of run 04 and 36,114 in the top of run 05.
+The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end run 02 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition, in run 04 and again in end-to-end run 02, and 36,114 in the top of run 05, before the station fix. The top of the station fix has not reached its size check yet.
 
 The top is about 2.6 times its estimate. To see where the cells go, ``make units-top`` synthesizes the top RTL again with the flow's top settings, except that every unit below is kept as a module of its own (``SYNTH_WRAPPERS`` extended by the unit modules), and counts each unit's cells and flops (``scripts/unit_cells.py``). The kept boundaries change what synthesis can share, so the units add up to 406 cells fewer than the flat synthesis. The flop count, 8,433, is the same in both. Every unit's count includes its clock gate.
 
@@ -202,7 +202,7 @@ The partition routes signals on M1 to M5. Its grid has M1 and M2 rails and M5 an
 Top
 ~~~
 
-The top places ``u_sector_1`` (NE) and ``u_sector_0`` (SE) east of the spine, and ``u_sector_2`` (NW) and ``u_sector_3`` (SW) west of it, mirrored. Each partition's port edge abuts the spine. The spine is about 30 um wide, with the ingress logic at its south end, the taps and stations at mid-height of each partition edge, and the egress merge at its north end. The only other space is plain routing channels of at most 10 um, between the north and south pairs and along the south edge for the scan pins. The die is then about 2 x 160 + 30 = 350 um wide and 2 x 140 + 10 = 290 um tall in the plan. With the partition outline above and a spine of 35 um, it is 397.872 x 303.210 um. The spine width follows from area, since 5,792 um2 of top cells over 301 um of spine at 55% need 35 um, while the 418 signals that cross mid-spine need only 13 um of tracks. DSP pins are on the south edge and NPU pins on the north edge. The top routes signals on M1 to M7, has its grid on M8 and M9, and joins each partition's M6 pins from M7.
+The top places ``u_sector_1`` (NE) and ``u_sector_0`` (SE) east of the spine, and ``u_sector_2`` (NW) and ``u_sector_3`` (SW) west of it, mirrored. Each partition's port edge abuts the spine. The spine is about 30 um wide, with the ingress logic at its south end, the taps and stations at mid-height of each partition edge, and the egress merge at its north end. The only other space is plain routing channels of at most 10 um, between the north and south pairs and along the south edge for the scan pins. The die is then about 2 x 160 + 30 = 350 um wide and 2 x 140 + 10 = 290 um tall in the plan. With the partition outline above and a spine of 36.72 um, it is 399.600 x 303.210 um. The spine width follows from area, since 6,079 um2 of top cells over 301 um of spine at 55% need 36.7 um, while the 418 signals that cross mid-spine need only 13 um of tracks. DSP pins are on the south edge and NPU pins on the north edge. The top routes signals on M1 to M7, has its grid on M8 and M9, and joins each partition's M6 pins from M7.
 
 Power
 -----
@@ -258,7 +258,7 @@ make target                 case                                            outc
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change is the scatter's constant-index loops, and the sign-off runs of both levels were made from it. The outline that joins the limits is the partition's at 53% utilization: 4,453 um2 of standard cells in the scan netlist at the floorplan and 8,778 um2 of macros give a core of 178.200 x 140.130 um and a die of 180.360 x 142.290 um, and the top's die is then 397.872 x 303.210 um. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen. The partition's last change is the scatter's constant-index loops. The top's last change deepened the north spine stations, after a bench run showed the north sectors taking back-to-back detections at 2.2 cycles each at ``dsp_*`` (see Taps and idle). The outline that joins the limits is the partition's at 53% utilization: 4,453 um2 of standard cells in the scan netlist at the floorplan and 8,778 um2 of macros give a core of 178.200 x 140.130 um and a die of 180.360 x 142.290 um, and the top's die is then 399.600 x 303.210 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 Change readiness
 ----------------
@@ -298,7 +298,7 @@ partition  15 x 15.12       75        975          2.9% of 33,417               
 spine      11.6 x 15.12     57        741          1.7% of 44,040                84 um2
 =========  ===============  ========  ===========  ============================  =============
 
-The spine's rows are 35 um wide, so its grid is three columns of clusters, one on the centre line and one 11.6 um to each side, with 19 clusters in each. The outer columns stand beside the stations and port registers along the partition edges. Both counts come from the spare script run on the floorplans of release run 03. The share is the spare cells over the routed cells of that run without taps, fill and spares. It is low enough that placement and timing are not expected to move beyond the noise of a new placement.
+The spine's rows are 36.7 um wide, so its grid is three columns of clusters, one on the centre line and one 11.6 um to each side, with 19 clusters in each. The outer columns stand beside the stations and port registers along the partition edges. Both counts come from the spare script run on the floorplans of release run 03, and end-to-end run 02 placed the same 57 clusters on the wider spine of the station fix. The share is the spare cells over the routed cells of that run without taps, fill and spares. It is low enough that placement and timing are not expected to move beyond the noise of a new placement.
 
 Every spare cell is named ``spare_<cluster>_<role>`` (such as ``spare_017_nor2_1``). Its placement is fixed, it is marked do-not-touch, and all of its inputs, the flop's ``CLK`` and ``D`` included, are on the cluster's own tie net ``spare_<cluster>_tie_net``, which the ``TIELO`` drives. Outputs are open. A spare flop is therefore clocked by nothing, and holds no chain position. A metal change that uses one moves its ``CLK`` to the leaf net of a clock buffer nearby, so that it joins the tree at a leaf like any other flop. The spare flop has no scan twin, so scan insertion and stitching leave it out, and the chains, the scan shift run and the hold-buffer census count only the functional flops. The floorplan, placement and scan checks count spares apart and fail if one is moved, unfixed or on a chain.
 

@@ -39,3 +39,6 @@ release-03,partition,signoff,+12.0,0,+10.0,0,0,4679,00b0ee1,make signoff --relea
 release-03,top,signoff,+12.8,0,+4.8,0,0,6437,00b0ee1,release 1.0: SIGNOFF PASS with --release; clean-up step cleared the first round's 129 markers in one pass; flat +8.3 ps setup +5.0 ps hold; ECO top SIGNOFF PASS (+2.5 ps hold); 30 steps passed
 spares-01,partition,place,+22.1,0,-14.3,,,4560,f0ddacf with working tree,spares at 15 x 15.12 um (75 clusters) after the spare stage ties CLK and connects supplies; floorplan, placement and scan checks pass
 spares-02,partition,signoff,+7.1,0,+10.0,0,0,4799,b1df536 and working tree,75 spare clusters with CLK tied and supplies joined; repair margin 25 ps; every sign-off check passed but record (cell area +2.6% against the end-to-end record)
+kilifi_pfe-09,top,rtl,,,,,,,d56a928,north spine stations 10 to 13 words: top bench rate run 1126 to 1009 cycles for 512 back-to-back detections of sectors 1 and 2 (limit 1022); station margin check passes; synthesis 41685 cells
+e2e-02,partition,signoff,+7.1,0,+10.0,0,0,4799,d56a928,make signoff --record from a clean checkout: SIGNOFF PASS 28 checks with the spares; record written; 119 minutes to views (detailed route 49.5 minutes)
+e2e-02,top,drt,+16.2,0,,0,0,,d56a928,station fix and spares: 41685 cells at synthesis; spine 36.72 um; global route setup +16.2 ps without overflow; route clean after 12153/1128/629/6/0 markers (66 minutes)

@@ -1,18 +1,18 @@
 # Kilifi-PFE
 
-Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The RTL is frozen; the RCS-gate change is made on the frozen partition's routed database as an ECO.
+Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The partition's RTL is frozen, and the RCS-gate change is made on the frozen partition's routed database as an ECO. Since release 1.0 the top's RTL has changed once: the spine stations in front of the north partitions hold 13 words instead of 10, so that every sector takes back-to-back detections at one every second cycle at `dsp_*`, as the interface asks (`runs/kilifi_pfe-09-scatter-rate.rst`).
 
 ![Routed top kilifi_pfe (release run 03, after its second repair round): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
 
 **Release 1.0 is commit `00b0ee1`.** Release run 03 (record `runs/signoff-release-03.rst`) ran `SIGNOFF_FLAGS=--release make signoff` from a clean checkout of that commit, with nothing started by hand, and ended with SIGNOFF PASS for all four sign-off runs, each with `--release` and with its `lock` and `record` checks passed: `pfe_sector` (29 checks), `kilifi_pfe` (30), the RCS-gate ECO partition `pfe_sector_eco` (30) and the ECO top `kilifi_pfe_eco` (31). Every own step of the run passed on the final routed databases of both designs: scan shift, floorplan check, four-state run, ingress probe, flat timing in `func`, `shift` and `capture`, idle power, hold-buffer census, SLVT share, placement checks, the ECO's change list and the hand-off views. It took 4 h 50 min on 15 cores.
 
-**Release 1.1 is in progress and not released.** It puts spare cells into the base of both levels and makes one functional change, feature 3 rounded to nearest, on the RCS-gate partition in the metal masks alone (specification, sections Spare cells and Metal-only ECO; interface, section Doppler rounding). Since release 1.0, main holds the spare stage in both levels' flows, the own checks that treat spares apart, the rounding patch set with its cases, the metal-only ECO's binding and routing stages, and the configurations of both metal designs. The metal-only ECO's routing stage does not yet route the real patch clean, and `make signoff` does not yet build the metal designs, so no release 1.1 run was made. What ran, and its figures, is in the table below and in `runs/spares-01-checks.rst`, `runs/spares-02-partition.rst` and `runs/pfe_sector_metal-01-route.rst`.
+**Release 1.1 is in progress and not released.** It puts spare cells into the base of both levels and makes one functional change, feature 3 rounded to nearest, on the RCS-gate partition in the metal masks alone (specification, sections Spare cells and Metal-only ECO; interface, section Doppler rounding). Since release 1.0, main holds the spare stage in both levels' flows, the own checks that treat spares apart, the rounding patch set with its cases, the metal-only ECO's binding and routing stages, and the configurations of both metal designs. Main also holds the deeper north spine stations and the top bench's `rate` run that times each sector's back-to-back detections at `dsp_*`, so the top must be laid out and signed off again. The metal-only ECO's routing stage does not yet route the real patch clean, and `make signoff` does not yet build the metal designs, so no release 1.1 run was made. End-to-end run 02 (`SIGNOFF_FLAGS=--record make signoff` from a clean checkout of `d56a928`) signed off the partition with spares and recorded it; its top and both ECO levels were still building when this was written (`runs/signoff-e2e-02.rst`). What ran, and its figures, is in the table below and in `runs/spares-01-checks.rst`, `runs/spares-02-partition.rst`, `runs/pfe_sector_metal-01-route.rst` and `runs/kilifi_pfe-09-scatter-rate.rst`.
 
 | item | figure | run |
 |---|---|---|
-| partition with spares (75 clusters, 975 cells, 2.9% of the cells) | every sign-off check passes but `record`: setup +7.1 ps at SS (release 1.0: +12.0), hold +10.0 ps at FF (+10.0), IR 0.30% (0.39%, estimate), power 86.25 mW (86.2, estimate), cell area 4,799 um2 against 4,678.6 recorded (+2.6%, over the 2% tolerance, of which the spares are 110 um2) | `signoff run signoff/pfe_sector.toml` on the rebuilt partition, spares run 02 |
-| top with spares (57 clusters along the spine) | global route: setup +26.5 ps, hold +8.7 ps (release run 03 at the same stage: +11.4, +7.8); not routed in this session | `make repair-top`, stopped at the session's end |
-| RCS-gate ECO on the partition with spares | the stage added or resized 747 cells, routed clean and left all 975 spares unchanged (`FLW-0925`); its repair round (148 cells, 340 nets) stopped once at DRT-1231 and was routing again when the session ended, so it has no sign-off yet | `make eco-sector eco-repair-sector`, spares run 02 |
+| partition with spares (75 clusters, 975 cells, 2.9% of the cells) | SIGNOFF PASS, 28 checks, `record` written to `runs/signoff.csv`: setup +7.1 ps at SS (release 1.0: +12.0), hold +10.0 ps at FF (+10.0), cell area 4,799 um2 (4,678.6), power 86.25 mW (86.2, estimate); 16 scan chains and the floorplan check pass | end-to-end run 02, `runs/signoff-e2e-02.rst` (the same figures as spares run 02) |
+| top with spares and the deeper north stations | synthesis 41,685 cells, spine 36.72 um, die 399.600 x 303.210 um; global route setup +16.2 ps with no overflow; detailed route clean after 5 passes (12,153, 1,128, 629, 6, 0 markers, 66 minutes); repair rounds, sign-off and own checks not reached when this was written | end-to-end run 02, still running |
+| RCS-gate ECO on the partition with spares | the stage left all 975 spares unchanged (`FLW-0925`); its repair round stopped at DRT-1231 (`u_config.poses[83]`) and was routing again, from 13,108 markers, when this was written; no sign-off | end-to-end run 02, still running |
 | rounding patch, function | SIGNOFF PARTIAL with design, bench, coverage and mutants passed: partition coverage 100% of lines and branches, mutants 90% and 100% (control); top coverage 100%, mutants 100% and 95%; every rounding case passes on the patched RTL and fails on the RCS-gate RTL | `signoff run signoff/pfe_sector_metal.toml --only design,bench,coverage,mutants` and likewise for `kilifi_pfe_metal` |
 | RCS-gate top's bench with the gate's top cases | coverage 100% of 1,014 lines and 552 branches (99.8% and 99.8% before) | `signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`, `runs/kilifi_pfe_eco-01-bench.rst` |
 | rounding patch bound to spares | 28 gates in 4 clusters, farthest connection 17.6 um, median 15 um; the changed nets found again from the two databases (42) equal the binding's list | `make metal-start metal-patch-sector` on the rebuilt partition (a stand-in for the RCS-gate partition) |
@@ -42,6 +42,7 @@ Every figure is from release run 03 (commit `00b0ee1`) unless its row names anot
 | port skew | 47 ps | 30.2 ps top, 12.6 ps partition (SS) | release run 03 |
 | full grid out after END | 40,000 cycles | 31,783 worst (pillars packed at the start), 18,061 workload | top bench, release run 03 |
 | scatter rate, back-to-back same-word and same-cell hits | 2 cycles a point | 2.00, also with gated detections among them (ECO) | partition bench, `same_word`, `same_cell`, `gated_merge` |
+| scatter rate at the DSP port, 512 back-to-back detections of one sector | 2N - 2 = 1,022 cycles | sector 0: 1,013, sector 1: 1,009, sector 2: 1,009, sector 3: 1,013 (before the station fix: 1,126 for sectors 1 and 2) | top bench, `rate`, `signoff run signoff/kilifi_pfe.toml --only design,bench` at commit `d56a928` (RTL); the ECO and metal copies of the bench give the same spans |
 | ingress capture to partition port register | 10 cycles | 8 (SE, SW), 9 (NE, NW), on the RTL and on the final routed netlists of both designs | `tests/ingress` probe; `make ingress-gates`, release run 03 |
 | encode of a full partition at C = 2 | about 16,400 cycles | 16,446 (ECO 15,271) | partition bench, `encode`, release run 03 |
 | partition die area (goal) | 25,664 um2 | 25,663 um2, frozen and ECO | release run 03 |
@@ -56,9 +57,9 @@ Every figure is from release run 03 (commit `00b0ee1`) unless its row names anot
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, release run 03 |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage`, release run 03 |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, release run 03; by unit in `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 17 passed in 24.7 minutes at commit `e15c037` (release 1.1 in progress, with the metal copy's function step), on a machine shared with the RCS-gate ECO's and the top's builds; 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 17 passed in 37.7 minutes at commit `d56a928` (the station fix and the rate run), beside the partition build of end-to-end run 02 on 8 threads; 17 passed in 24.7 minutes at commit `e15c037` (release 1.1 in progress, with the metal copy's function step), on a machine shared with the RCS-gate ECO's and the top's builds; 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
 
-C (matrix channels per cycle) is 2. The specification's Size section breaks the top's 39,307 cells down by unit.
+C (matrix channels per cycle) is 2. The specification's Size section breaks the top's cells down by unit: 41,685 at synthesis since the station fix (commit `d56a928`), 39,307 in release 1.0.
 
 ## Closed
 
@@ -75,14 +76,17 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - CI runs its independent steps side by side, and also makes the ECO's copy of the tree and runs its model tests and its partition and top benches.
 - Two top-level cases of the RCS gate, generated with the patched model, run in the ECO top's sign-off bench (`rcs_gate`, and `rcs_gate_order` for threshold words right after START, right after END, behind a START that ends an open frame, right behind a detection and across a reset) and fail on the frozen RTL (`tests/rcs_gate`, in the own tests with `ECO=1`). With them the ECO top's coverage is 100% of 1,014 lines and 552 branches, where the frozen cases alone left the threshold decode in `pfe_config` unreached (`signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`).
 - The four-state run and the ingress probe on the final routed netlists of both designs (release run 03), and on the ECO's RTL.
+- Back-to-back detections of every sector are taken at one every second cycle at `dsp_*`, as at the partition's `in_*` (interface, section Scatter): the north spine stations hold 13 words, with a margin of 4 over their round trip, derived in the specification (Taps and idle) from `tests/station_margin`, which fails when a partition keeps fewer than two words in its input FIFO at a take (it fails at a north margin of 3). The top bench's `rate` run times 512 detections of each sector and failed on the old RTL for sectors 1 and 2 (`runs/kilifi_pfe-09-scatter-rate.rst`). The new top's layout and sign-off are open (below).
+- The interface and the specification say what was left to guess: reserved bits of a configuration word and of a START sector word, that a partition needs no clock edge before the one that transfers its first word after its clock stopped, the encode time of a pillar (bound by the two result entries, 9.5, 8.5 and 7.5 cycles a one-point pillar at C = 2, 3 and 4, measured in simulation of the partition at each C; the bank fetch is hidden), and the encode time of a full partition with its pillars spread or packed.
 
 ## Open
 
 Release 1.1 (spares and the metal-only rounding ECO) is open:
 
 - The metal-only ECO's routing stage (`flow/eco/route_held.tcl`) routes a mock change clean of router markers with every other wire held, but sign-off's routing check then finds two or three corner spacing markers between new and held wires, which the router does not check against special wiring. With the real patch, the spares' output pins have no access point, since they had no net in the base route; the router's access step crashes on the held database, and run before the nets are held it moves every pin's access point, after which 6 Metal Spacing markers stayed. Routing with twice the spacing did not converge either. The stage now also runs the router's own check over the patch area and routes marked nets again around an obstruction, which was not yet run.
-- Not yet run: the RCS-gate ECO's repair round, views and sign-off on the partition with spares; the top with spares to GDS and its sign-off; the RCS-gate top, the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; the lanes of the three designs in `make signoff`; the release 1.1 run, and `runs/signoff.csv` recorded from it.
-- Sign-off's `record` fails on the partition with spares (cell area +2.6% against the end-to-end run's record), as it must until the release 1.1 run is recorded.
+- The top laid out again for the deeper north stations (and with spares) has no sign-off yet: end-to-end run 02 routed its base clean but could not reach its repair rounds' end, its sign-off, the RCS-gate top's sign-off or the own checks on them (flat timing in every mode, ingress probe, four-state run, scan shift, idle power, SLVT share, floorplan and placement checks) within its session. The specification's Size section gives the new synthesis; its size-check count and the floorplan section's die are still release 1.0's until a top is signed off. Detailed routing at both levels took about twice as long with spares as in release run 03, and the top's first pass had 12,153 markers against 633.
+- Not yet run: the RCS-gate ECO's sign-off on the partition with spares (its repair round was routing again after DRT-1231 in run 02); the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; the lanes of the three designs in `make signoff`; the release 1.1 run.
+- `runs/signoff.csv` holds end-to-end run 02's figures for the partition with spares; its top and ECO rows are still those of the end-to-end run before release 1.0, so `record` fails at the top until a run that ends records them.
 - The spare plan takes 2.9% of the partition's cells, above the 1 to 2% that spares usually take, because the rounding patch's connections stay within about 15 um only at a 15 um pitch (specification, Spare cells). A used spare flop stays off the scan chains.
 - No mutant of the default draw lands in the rounding logic; only a hand-made saturation fault was seen to fail the rounding cases. `tests/cases/metal` holds a metal copy of every frozen and RCS-gate case (2.2 MB), because the rounding changes almost every grid.
 
