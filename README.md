@@ -100,7 +100,7 @@ Release 1.0 is not blocked by any of these. Its known limits and weaknesses, eac
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead. At the top, one control mutant survives (`u_encode_sequencer.lookup` in the condition of `free_pillar` in `u_sector_1`). It changes no output: `free_pillar` is read only with `free_enable`, in the cycle after a lookup, and the cycle before every lookup is its `lookup_start` on the same lane entry, which the mutant loads instead. The proof needs that relation between cycles and did not finish in its time.
 - The boundary receivers keep their hold buffers (1,561 at the top, 432 in the partition), because the top's 40 ps boundary hold allowance also applies to their scan inputs.
 - Sign-off's `antenna` (the kit has no antenna rules), `rebuilt` (no committed view listed) and `faults` (no project fault listed) are N/A at every level.
-- Shared lines that `duplicates` reports: the testbench harness of the two benches (about 50 lines), the first 36 lines of the four-state and ingress probe benches, the three SRAM models, repeated case blocks in the case generator, port-list shapes in the partition RTL, the two levels' flow settings, the idle-power SRAM models, the netlist branches of the four-state and ingress scripts, the ingress probe's four port-register copies (one per partition instance, since a hierarchical name cannot take a loop index) and the kit-model reading shared by the Icarus and Verilator cell libraries. Since release 1.0 the metal-only ECO repeats the RCS-gate ECO's structures in places: its top case script, its apply script, its views target, its change report's database reading and its block of own tests.
+- Shared lines that `duplicates` reports: the testbench harness of the two benches (about 50 lines), the first 36 lines of the four-state and ingress probe benches (and the top instance of the station-margin bench, which has the same port list), the three SRAM models, repeated case blocks in the case generator, port-list shapes in the partition RTL, the two levels' flow settings, the idle-power SRAM models, the netlist branches of the four-state and ingress scripts, the ingress probe's four port-register copies (one per partition instance, since a hierarchical name cannot take a loop index) and the kit-model reading shared by the Icarus and Verilator cell libraries. Since release 1.0 the metal-only ECO repeats the RCS-gate ECO's structures in places: its top case script, its apply script, its views target, its change report's database reading and its block of own tests.
 
 ## Using it
 
