@@ -155,13 +155,29 @@ if {[info exists ::env(FLAT_TIMING_SDC)] && $::env(FLAT_TIMING_SDC) ne ""} {
 set_propagated_clock [all_clocks]
 
 # constraint coverage
+# Spare flops have their CLK on the cluster's tie net by design, so their clock pins alone may be
+# listed as unclocked.
 check_setup -verbose > $out/check_setup_$session.rpt
-if {[file size $out/check_setup_$session.rpt] > 0} {
-    set stream [open $out/check_setup_$session.rpt]
-    set first [gets $stream]
-    close $stream
+set stream [open $out/check_setup_$session.rpt]
+set report_lines [split [string trimright [read $stream] "\n"] "\n"]
+close $stream
+set spare_clocks 0
+set unclocked_count 0
+set other {}
+foreach line $report_lines {
+    if {[regexp {^Warning: There are ([0-9]+) unclocked register/latch pins\.$} $line -> count]} {
+        set unclocked_count $count
+    } elseif {[regexp {^  (u_sector_[0-3]/)?spare_[0-9]+_dff/CLK$} $line]} {
+        incr spare_clocks
+    } elseif {$line ne ""} {
+        lappend other $line
+    }
+}
+if {[llength $other] > 0 || $unclocked_count != $spare_clocks} {
+    set first [lindex [concat $other $report_lines] 0]
     fail "constraints leave part of the design untimed in $mode at [string toupper $corner] ('$first', see $out/check_setup_$session.rpt)"
 }
+puts "spare flop clock pins left unclocked in $mode at [string toupper $corner]: $spare_clocks"
 
 # worst slack over the whole design
 if {$corner eq "ss"} {

@@ -10,7 +10,8 @@ flat-timing:
 	FLAT_TIMING_OUT=$(FLAT_TIMING_OUT) $(FLAT_TIMING_SCRIPT)
 
 # The check must reject a missing partition SPEF, one that annotates a single net, a clock that
-# setup can't meet in func, and scan links into the partitions that hold can't meet in shift.
+# setup can't meet in func, scan links into the partitions that hold can't meet in shift, and a
+# working register taken off the clock (only spare flops may be left unclocked).
 # The last two run their own mode only, which fails the check on its own, so each looks for its
 # slack line.
 FLAT_DETECTS := $(FLAT_TIMING_OUT)/detects
@@ -29,6 +30,11 @@ flat-timing-detects:
 	  FLAT_TIMING_OUT=$(FLAT_DETECTS)/scan_links_2ns $(FLAT_TIMING_SCRIPT) > $(FLAT_DETECTS)/scan_links_2ns.log
 	grep '^FLAT TIMING FAIL: hold slack .* on hold_slack_shift_ff_u_sector_[0-3]_to_partition$$' \
 	  $(FLAT_DETECTS)/scan_links_2ns.log
+	! FLAT_MODES=func FLAT_TIMING_SDC=$(FLAT_TIMING_CASES)/unclocked_register.sdc \
+	  FLAT_TIMING_OUT=$(FLAT_DETECTS)/unclocked_register $(FLAT_TIMING_SCRIPT) > $(FLAT_DETECTS)/unclocked_register.log
+	grep "^FLAT TIMING FAIL: constraints leave part of the design untimed in func at SS" \
+	  $(FLAT_DETECTS)/unclocked_register.log
+	grep '^Warning: There are [0-9]* unclocked register/latch pins' $(FLAT_DETECTS)/unclocked_register/check_setup_func_ss.rpt
 
 # Census of the hold buffers in the routed top and, unless HOLD_SECTOR_DATABASE is empty, in the
 # routed partition. The top reads the partition's fast timing view, so that its pins end and start
