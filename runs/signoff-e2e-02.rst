@@ -1,9 +1,9 @@
 End-to-end run 02: ``make signoff --record`` after the station fix (interim)
-==========================================================================
+============================================================================
 
 A clean clone of commit ``d56a928``, placed beside the lock so that sign-off's ``lock`` check compares, with ``build/`` a link to an empty folder, ran ``SIGNOFF_FLAGS=--record make signoff`` from 10:03:45 UTC. It is the first run to build the top with its spare clusters and with the deeper north stations, and the first to record the partition with spares. Flows were pinned at 8 threads (the RCS-gate ECO partition at 4). Until 10:53 CI ran beside it, and a metal-ECO routing trial on 3 threads ran beside it later. The checkout did not move, and no step was started by hand.
 
-This record was written while the run was still going, at 14:50. It gives the steps that had ended and where the others stood. The run cannot end within the session that started it, because each level's detailed routing took about twice as long as in release run 03, so its top, the RCS-gate top, their sign-offs and the own checks on them have no result here.
+This record was written while the run was still going, at 16:35. The run cannot end within the session that started it, because each level's detailed routing took about twice as long as in release run 03: ``make signoff`` starts the top's sign-off only when the RCS-gate partition's lane has ended, and that lane's repair round alone took nearly four hours. So the top's sign-off and the own checks on the top were started by hand at 15:20 on the run's routed top, beside the run, each in a folder of its own (below). The RCS-gate top and its sign-off have no result.
 
 =====================  ========  ========  ===========================================================
 step                   start     wall      result
@@ -12,8 +12,9 @@ partition_gds          10:03:45  119 min   PASS: synthesis to GDS, repair round,
 signoff_partition      12:02:26  41 min    SIGNOFF PASS pfe_sector, 28 passed, ``record`` written
 scan_partition         12:43:47  2 min     PASS: 16 chains
 floorplan_partition    12:45:47  8 s       PASS
-eco_partition_gds      12:02:26  running   ECO stage done (975 spares unchanged); repair round routing again after DRT-1231
-top_gds                12:02:26  running   base flow routed clean; first repair round routing
+top_gds                12:02:26  194 min   PASS: base flow, two repair rounds and their clean-up steps
+eco_partition_gds      12:02:26  232 min   PASS: ECO stage, repair round (DRT-1231 once, 649 markers cleared by the clean-up step in one pass), views
+signoff_eco_partition  15:54:44  running   not ended when this was written
 =====================  ========  ========  ===========================================================
 
 The partition
@@ -36,9 +37,29 @@ The top was built from the station-fix RTL against the partition's final views. 
     [INFO DRT-0199]   Number of violations = 6.
     [INFO DRT-0199]   Number of violations = 0.
 
-That route took 66 minutes (release run 03: 633, 9, 0 in about 25). The first pass's markers were mostly end-of-line keep-out and shorts on M2 and M3 (3,210 and 1,273 on M2). The first repair round added or resized 38 cells and rerouted 78 nets, and was routing when this record was written.
+That route took 66 minutes (release run 03: 633, 9, 0 in about 25). The first pass's markers were mostly end-of-line keep-out and shorts on M2 and M3 (3,210 and 1,273 on M2). The first repair round added or resized 38 cells and rerouted 78 nets (753, 129, 112, 0 markers), the second 1 cell and 2 nets (100, 68, 8, 8, 0), and neither clean-up step had anything to do (``FLW-0790``).
+
+Hand-run sign-off and own checks on the routed top
+--------------------------------------------------
+
+These ran in the run's clone on its final top (``kilifi_pfe_final/.../repair``) and the partition's final views, started by hand at 15:20 beside the run:
+
+``signoff run signoff/kilifi_pfe.toml -j 8 --record --out build/signoff_top_hand`` passed every check that had ended by 16:35, DRC aside, which was still running: lock, placement, size, design, structure, grid, equiv, macros, crossings, bench (13 items, the ``rate`` run among them), parasitics, rtl, electrical, slack (45 items), corners, power, coverage, lvs, exceptions, clocks, constrained, sdc, routing, gatesim, ir and mutants. Its verdict line is therefore not in this record, and the top's rows of ``runs/signoff.csv`` are not renewed.
+
+==================  =======================================================================================
+own check           result
+==================  =======================================================================================
+scan shift          PASS: 8 chains of 1,054 or 1,055 flops (8,433), every link; 57 spare flops off the chains
+ingress probe       PASS on the routed netlists: 8, 9, 9 and 8 cycles (sectors 0 to 3)
+flat timing         FAIL as the script stood at ``d56a928``: every mode stopped on 357 unclocked pins, the spare flops' clock pins (57 at the top, 75 in each partition), which the specification ties low. With the script of ``c2dcd37``, which lets only spare clock pins stand unclocked: PASS, setup +7.1 ps at SS, hold +5.1 ps at FF, boundary at least +140.7 ps setup and +40.0 ps hold (func), skew into the partitions at FF up to 31.9 ps
+SLVT share          PASS: 5.9% partition, 4.0% top, 5.4% flat
+placement checks    PASS on both routed databases, spares among them
+hold-buffer census  PASS: 4,064 at the top (2,152 scan links, 1,273 boundary receivers, 435 port, 204 internal), 2,098 in the partition, none unclassified
+four-state run      running when this was written
+idle power          not reached
+==================  =======================================================================================
 
 What is open
 ------------
 
-The top's repair rounds, its sign-off, the RCS-gate ECO partition's sign-off, the ECO top and its sign-off, and every own check on the new top (flat timing in every mode, ingress probe and four-state run on the routed netlists, scan shift, idle power, SLVT share, placement checks, hold census, hand-off views) have no result from this run. The top's figures in ``runs/signoff.csv`` are still release 1.0's. The markers of the first detailed-routing pass, at both levels, were not examined by place; a run of the same commit that ends is needed before the cause is worth chasing.
+The top's sign-off verdict (DRC still running), the four-state run and idle power on the new top, the RCS-gate partition's sign-off (running in the run), the RCS-gate top, its sign-off and the ECO's own checks, and the hand-off views have no result from this run. The top's and the ECO's figures in ``runs/signoff.csv`` are still those of the end-to-end run before release 1.0. The markers of the first detailed-routing pass, at both levels, were not examined by place; the doubled routing time is the first thing to look at before the next full run, which must end within its session.

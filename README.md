@@ -11,8 +11,8 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 | item | figure | run |
 |---|---|---|
 | partition with spares (75 clusters, 975 cells, 2.9% of the cells) | SIGNOFF PASS, 28 checks, `record` written to `runs/signoff.csv`: setup +7.1 ps at SS (release 1.0: +12.0), hold +10.0 ps at FF (+10.0), cell area 4,799 um2 (4,678.6), power 86.25 mW (86.2, estimate); 16 scan chains and the floorplan check pass | end-to-end run 02, `runs/signoff-e2e-02.rst` (the same figures as spares run 02) |
-| top with spares and the deeper north stations | synthesis 41,685 cells, spine 36.72 um, die 399.600 x 303.210 um; global route setup +16.2 ps with no overflow; detailed route clean after 5 passes (12,153, 1,128, 629, 6, 0 markers, 66 minutes); repair rounds, sign-off and own checks not reached when this was written | end-to-end run 02, still running |
-| RCS-gate ECO on the partition with spares | the stage left all 975 spares unchanged (`FLW-0925`); its repair round stopped at DRT-1231 (`u_config.poses[83]`) and was routing again, from 13,108 markers, when this was written; no sign-off | end-to-end run 02, still running |
+| top with spares and the deeper north stations | synthesis 41,685 cells, spine 36.72 um, die 399.600 x 303.210 um; routed clean with two repair rounds (194 minutes); sign-off by hand on that top: every check passed that had ended (slack, bench with `rate`, lvs, routing, ir, mutants and 22 more), DRC still running, so no verdict; own checks on it: scan shift (8 chains of 1,054 to 1,055 flops), ingress 8, 9, 9, 8 cycles, SLVT 4.0%, placement checks, hold census pass; flat timing passes (setup +7.1 ps, hold +5.1 ps, every mode) once spare clock pins may stand unclocked (commit `c2dcd37`) | end-to-end run 02 and checks started by hand on its top, `runs/signoff-e2e-02.rst` |
+| RCS-gate ECO on the partition with spares | the stage left all 975 spares unchanged (`FLW-0925`); its repair round stopped once at DRT-1231 and its clean-up step cleared 649 markers in one pass (232 minutes in all); its sign-off was running when this was written | end-to-end run 02 |
 | rounding patch, function | SIGNOFF PARTIAL with design, bench, coverage and mutants passed: partition coverage 100% of lines and branches, mutants 90% and 100% (control); top coverage 100%, mutants 100% and 95%; every rounding case passes on the patched RTL and fails on the RCS-gate RTL | `signoff run signoff/pfe_sector_metal.toml --only design,bench,coverage,mutants` and likewise for `kilifi_pfe_metal` |
 | RCS-gate top's bench with the gate's top cases | coverage 100% of 1,014 lines and 552 branches (99.8% and 99.8% before) | `signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`, `runs/kilifi_pfe_eco-01-bench.rst` |
 | rounding patch bound to spares | 28 gates in 4 clusters, farthest connection 17.6 um, median 15 um; the changed nets found again from the two databases (42) equal the binding's list | `make metal-start metal-patch-sector` on the rebuilt partition (a stand-in for the RCS-gate partition) |
@@ -84,7 +84,7 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 Release 1.1 (spares and the metal-only rounding ECO) is open:
 
 - The metal-only ECO's routing stage (`flow/eco/route_held.tcl`) routes a mock change clean of router markers with every other wire held, but sign-off's routing check then finds two or three corner spacing markers between new and held wires, which the router does not check against special wiring. With the real patch, the spares' output pins have no access point, since they had no net in the base route; the router's access step crashes on the held database, and run before the nets are held it moves every pin's access point, after which 6 Metal Spacing markers stayed. Routing with twice the spacing did not converge either. The stage now also runs the router's own check over the patch area and routes marked nets again around an obstruction, which was not yet run.
-- The top laid out again for the deeper north stations (and with spares) has no sign-off yet: end-to-end run 02 routed its base clean but could not reach its repair rounds' end, its sign-off, the RCS-gate top's sign-off or the own checks on them (flat timing in every mode, ingress probe, four-state run, scan shift, idle power, SLVT share, floorplan and placement checks) within its session. The specification's Size section gives the new synthesis; its size-check count and the floorplan section's die are still release 1.0's until a top is signed off. Detailed routing at both levels took about twice as long with spares as in release run 03, and the top's first pass had 12,153 markers against 633.
+- The top laid out again for the deeper north stations (and with spares) has no sign-off verdict yet. End-to-end run 02 routed it clean, but `make signoff` starts the top's sign-off only after the RCS-gate partition's lane, which took almost four hours, so the run could not end in its session. The top's sign-off, started by hand on the run's top, had passed every check but DRC, which was still running; the four-state run and idle power on the new top, the RCS-gate top and its sign-off and the ECO's own checks have no result. One clean `make signoff` that ends, with the top's and the ECO's figures recorded, is still needed. The specification's Size section gives the new synthesis; its size-check count and the floorplan section's die are still release 1.0's until a top is signed off. Detailed routing at both levels took about twice as long with spares as in release run 03, and the top's first pass had 12,153 markers against 633.
 - Not yet run: the RCS-gate ECO's sign-off on the partition with spares (its repair round was routing again after DRT-1231 in run 02); the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; the lanes of the three designs in `make signoff`; the release 1.1 run.
 - `runs/signoff.csv` holds end-to-end run 02's figures for the partition with spares; its top and ECO rows are still those of the end-to-end run before release 1.0, so `record` fails at the top until a run that ends records them.
 - The spare plan takes 2.9% of the partition's cells, above the 1 to 2% that spares usually take, because the rounding patch's connections stay within about 15 um only at a 15 um pitch (specification, Spare cells). A used spare flop stays off the scan chains.
