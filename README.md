@@ -116,6 +116,8 @@ The project needs the machine's tools: `signoff` (the project's sign-off), OpenR
 | `make eco-top` | the ECO top: the frozen top with the ECO partition's views and GDS |
 | `make flat-timing` | flat timing of the routed top with the partition's netlist and SPEF in every instance, in every mode |
 | `make hold-buffers` | hold buffers of the routed top and partition by class |
+| `make units-top` | cells and flops of each top-level unit, from a synthesis that keeps every unit as a module (specification, Size) |
+| `tests/station_margin/run.sh` | back-to-back stream into each sector at `dsp_*`: fails when a partition keeps fewer than two words at a take (`MARGINS="south north"` tries other station margins) |
 | `make handoff`, `make handoff-eco` | the hand-off views of both levels, and the SDC of each level by mode |
 | `make pictures`, `make ir-maps` | the layout pictures and the top's drop maps in `runs/` |
 | `make -f tests/power/power.mk idle-power` | idle power from gate-level activity of the flat netlist |
