@@ -42,3 +42,4 @@ spares-02,partition,signoff,+7.1,0,+10.0,0,0,4799,b1df536 and working tree,75 sp
 kilifi_pfe-09,top,rtl,,,,,,,d56a928,north spine stations 10 to 13 words: top bench rate run 1126 to 1009 cycles for 512 back-to-back detections of sectors 1 and 2 (limit 1022); station margin check passes; synthesis 41685 cells
 e2e-02,partition,signoff,+7.1,0,+10.0,0,0,4799,d56a928,make signoff --record from a clean checkout: SIGNOFF PASS 28 checks with the spares; record written; 119 minutes to views (detailed route 49.5 minutes)
 e2e-02,top,drt,+16.2,0,,0,0,,d56a928,station fix and spares: 41685 cells at synthesis; spine 36.72 um; global route setup +16.2 ps without overflow; route clean after 12153/1128/629/6/0 markers (66 minutes)
+e2e-02,top,signoff,+43.7,0,+5.1,0,0,6778,d56a928,SIGNOFF PASS 29 checks (started by hand on run 02 top); IR 1.93%; flat +7.1/+5.1 ps with c2dcd37; scan ingress fourstate SLVT placement hold census pass

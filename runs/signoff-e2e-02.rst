@@ -3,7 +3,7 @@ End-to-end run 02: ``make signoff --record`` after the station fix (interim)
 
 A clean clone of commit ``d56a928``, placed beside the lock so that sign-off's ``lock`` check compares, with ``build/`` a link to an empty folder, ran ``SIGNOFF_FLAGS=--record make signoff`` from 10:03:45 UTC. It is the first run to build the top with its spare clusters and with the deeper north stations, and the first to record the partition with spares. Flows were pinned at 8 threads (the RCS-gate ECO partition at 4). Until 10:53 CI ran beside it, and a metal-ECO routing trial on 3 threads ran beside it later. The checkout did not move, and no step was started by hand.
 
-This record was written while the run was still going, at 16:35. The run cannot end within the session that started it, because each level's detailed routing took about twice as long as in release run 03: ``make signoff`` starts the top's sign-off only when the RCS-gate partition's lane has ended, and that lane's repair round alone took nearly four hours. So the top's sign-off and the own checks on the top were started by hand at 15:20 on the run's routed top, beside the run, each in a folder of its own (below). The RCS-gate top and its sign-off have no result.
+This record was written while the run was still going, at 16:30. The run cannot end within the session that started it, because each level's detailed routing took about twice as long as in release run 03: ``make signoff`` starts the top's sign-off only when the RCS-gate partition's lane has ended, and that lane's repair round alone took nearly four hours. So the top's sign-off and the own checks on the top were started by hand at 15:20 on the run's routed top, beside the run, each in a folder of its own (below). The RCS-gate top and its sign-off have no result.
 
 =====================  ========  ========  ===========================================================
 step                   start     wall      result
@@ -44,7 +44,11 @@ Hand-run sign-off and own checks on the routed top
 
 These ran in the run's clone on its final top (``kilifi_pfe_final/.../repair``) and the partition's final views, started by hand at 15:20 beside the run:
 
-``signoff run signoff/kilifi_pfe.toml -j 8 --record --out build/signoff_top_hand`` passed every check that had ended by 16:35, DRC aside, which was still running: lock, placement, size, design, structure, grid, equiv, macros, crossings, bench (13 items, the ``rate`` run among them), parasitics, rtl, electrical, slack (45 items), corners, power, coverage, lvs, exceptions, clocks, constrained, sdc, routing, gatesim, ir and mutants. Its verdict line is therefore not in this record, and the top's rows of ``runs/signoff.csv`` are not renewed.
+``signoff run signoff/kilifi_pfe.toml -j 8 --record --out build/signoff_top_hand`` ended at 16:25::
+
+    SIGNOFF PASS kilifi_pfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +43.7 ps at SS, hold +5.1 ps at FF, 52,101 timed endpoints, static IR drop 1.93% on VDD and 1.92% on VSS (13.5 mV, estimate), port skew 22.3 ps at SS (47 ps limit), worst clock slew at TT 47.6 ps (60 ps limit), 354.6 mW at TT (estimate), wire 318,090 um, 38,311 cells at the size check, 41,685 at synthesis, and the rate run's spans 1,013, 1,009, 1,009 and 1,013 cycles. Its DRC took 56 minutes. ``record`` wrote the top's figures into ``runs/signoff.csv`` (committed), so the top's rows now come from this hand-started run on run 02's top, not from a run of ``make signoff`` that ended.
 
 ==================  =======================================================================================
 own check           result
@@ -55,11 +59,11 @@ flat timing         FAIL as the script stood at ``d56a928``: every mode stopped 
 SLVT share          PASS: 5.9% partition, 4.0% top, 5.4% flat
 placement checks    PASS on both routed databases, spares among them
 hold-buffer census  PASS: 4,064 at the top (2,152 scan links, 1,273 boundary receivers, 435 port, 204 internal), 2,098 in the partition, none unclassified
-four-state run      running when this was written
+four-state run      PASS on the routed netlists (34 minutes)
 idle power          not reached
 ==================  =======================================================================================
 
 What is open
 ------------
 
-The top's sign-off verdict (DRC still running), the four-state run and idle power on the new top, the RCS-gate partition's sign-off (running in the run), the RCS-gate top, its sign-off and the ECO's own checks, and the hand-off views have no result from this run. The top's and the ECO's figures in ``runs/signoff.csv`` are still those of the end-to-end run before release 1.0. The markers of the first detailed-routing pass, at both levels, were not examined by place; the doubled routing time is the first thing to look at before the next full run, which must end within its session.
+Idle power on the new top, the RCS-gate partition's sign-off (running in the run), the RCS-gate top, its sign-off and the ECO's own checks, and the hand-off views have no result from this run. The ECO's figures in ``runs/signoff.csv`` are still those of the end-to-end run before release 1.0. The top's sign-off and own checks ran by hand beside the run, not as its steps, so one clean ``make signoff`` that ends is still needed. The markers of the first detailed-routing pass, at both levels, were not examined by place; the doubled routing time is the first thing to look at before the next full run, which must end within its session.
