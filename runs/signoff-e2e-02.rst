@@ -3,7 +3,7 @@ End-to-end run 02: ``make signoff --record`` after the station fix (interim)
 
 A clean clone of commit ``d56a928``, placed beside the lock so that sign-off's ``lock`` check compares, with ``build/`` a link to an empty folder, ran ``SIGNOFF_FLAGS=--record make signoff`` from 10:03:45 UTC. It is the first run to build the top with its spare clusters and with the deeper north stations, and the first to record the partition with spares. Flows were pinned at 8 threads (the RCS-gate ECO partition at 4). Until 10:53 CI ran beside it, and a metal-ECO routing trial on 3 threads ran beside it later. The checkout did not move, and no step was started by hand.
 
-This record was written while the run was still going, at 16:30. The run cannot end within the session that started it, because each level's detailed routing took about twice as long as in release run 03: ``make signoff`` starts the top's sign-off only when the RCS-gate partition's lane has ended, and that lane's repair round alone took nearly four hours. So the top's sign-off and the own checks on the top were started by hand at 15:20 on the run's routed top, beside the run, each in a folder of its own (below). The RCS-gate top and its sign-off have no result.
+This record was written while the run was still going, at 16:40. The run cannot end within the session that started it, because each level's detailed routing took about twice as long as in release run 03: ``make signoff`` starts the top's sign-off only when the RCS-gate partition's lane has ended, and that lane's repair round alone took nearly four hours. So the top's sign-off and the own checks on the top were started by hand at 15:20 on the run's routed top, beside the run, each in a folder of its own (below). The RCS-gate top and its sign-off have no result.
 
 =====================  ========  ========  ===========================================================
 step                   start     wall      result
@@ -14,7 +14,8 @@ scan_partition         12:43:47  2 min     PASS: 16 chains
 floorplan_partition    12:45:47  8 s       PASS
 top_gds                12:02:26  194 min   PASS: base flow, two repair rounds and their clean-up steps
 eco_partition_gds      12:02:26  232 min   PASS: ECO stage, repair round (DRT-1231 once, 649 markers cleared by the clean-up step in one pass), views
-signoff_eco_partition  15:54:44  running   not ended when this was written
+signoff_eco_partition  15:54:44  38 min    SIGNOFF FAIL pfe_sector_eco: goals (16,055 nets rerouted, at most 2,000); 28 passed
+eco_top_gds            16:32:24  0 s       FAIL: the ECO partition's LEF differs from the frozen one (implant-layer obstructions)
 =====================  ========  ========  ===========================================================
 
 The partition
@@ -63,7 +64,18 @@ four-state run      PASS on the routed netlists (34 minutes)
 idle power          not reached
 ==================  =======================================================================================
 
+The RCS-gate partition
+----------------------
+
+The ECO stage left every spare unchanged, and its repair round (148 cells added or resized, 340 nets) stopped once at DRT-1231 on ``u_config.poses[83]``. The retry routed from 13,108 markers down to 649, which the clean-up step then cleared in one pass (418 nets). Its sign-off failed one goal only::
+
+    FAIL  goals        5 of 6 items passed
+            fail nets_rerouted: 16055 (at most 2000)
+    SIGNOFF FAIL pfe_sector_eco (not signed off): 28 passed; failed: goals
+
+Setup was +7.5 ps and the bench gave 15,271 encode cycles, as before. Release run 03's ECO rerouted 1,325 nets. The retry after DRT-1231 is the likely cause, since it routed far more than the round's 345 nets, but that was not traced. The ECO top then stopped at once, because the ECO partition's abstract is no longer byte for byte the frozen one (``cmp`` in ``eco-top``): the two differ only in the extent of the implant and threshold-voltage obstructions (``LVTN`` and the like, 142.034 against 141.953 um tall), which the ECO's cells near the partition's north edge changed. The own checks of the ECO that need the ECO top failed with it.
+
 What is open
 ------------
 
-Idle power on the new top, the RCS-gate partition's sign-off (running in the run), the RCS-gate top, its sign-off and the ECO's own checks, and the hand-off views have no result from this run. The ECO's figures in ``runs/signoff.csv`` are still those of the end-to-end run before release 1.0. The top's sign-off and own checks ran by hand beside the run, not as its steps, so one clean ``make signoff`` that ends is still needed. The markers of the first detailed-routing pass, at both levels, were not examined by place; the doubled routing time is the first thing to look at before the next full run, which must end within its session.
+Idle power on the new top, the RCS-gate partition's sign-off (it failed its reroute goal), the RCS-gate top, its sign-off and the ECO's own checks, and the hand-off views have no passing result from this run. The ECO's figures in ``runs/signoff.csv`` are still those of the end-to-end run before release 1.0. The top's sign-off and own checks ran by hand beside the run, not as its steps, so one clean ``make signoff`` that ends is still needed. The markers of the first detailed-routing pass, at both levels, were not examined by place; the doubled routing time is the first thing to look at before the next full run, which must end within its session.

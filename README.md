@@ -12,7 +12,7 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 |---|---|---|
 | partition with spares (75 clusters, 975 cells, 2.9% of the cells) | SIGNOFF PASS, 28 checks, `record` written to `runs/signoff.csv`: setup +7.1 ps at SS (release 1.0: +12.0), hold +10.0 ps at FF (+10.0), cell area 4,799 um2 (4,678.6), power 86.25 mW (86.2, estimate); 16 scan chains and the floorplan check pass | end-to-end run 02, `runs/signoff-e2e-02.rst` (the same figures as spares run 02) |
 | top with spares and the deeper north stations | SIGNOFF PASS, 29 checks, `record` written: setup +43.7 ps at SS, hold +5.1 ps at FF, IR 1.93% (estimate), port skew 22.3 ps, clock slew 47.6 ps at TT, 354.6 mW (estimate), 41,685 cells at synthesis and 38,311 at the size check, spine 36.72 um, die 399.600 x 303.210 um; own checks pass: scan shift (8 chains, 8,433 flops), ingress 8, 9, 9, 8 cycles and the four-state run on the routed netlists, flat timing +7.1 ps setup and +5.1 ps hold in every mode (with the spare-clock fix of `c2dcd37`), SLVT 4.0%, placement checks, hold census | top built by end-to-end run 02 (194 minutes); its sign-off and checks started by hand on it beside the run, `runs/signoff-e2e-02.rst` |
-| RCS-gate ECO on the partition with spares | the stage left all 975 spares unchanged (`FLW-0925`); its repair round stopped once at DRT-1231 and its clean-up step cleared 649 markers in one pass (232 minutes in all); its sign-off was running when this was written | end-to-end run 02 |
+| RCS-gate ECO on the partition with spares | the stage left all 975 spares unchanged (`FLW-0925`); its repair round stopped once at DRT-1231, and its retry and clean-up step rerouted so much that sign-off failed one goal: SIGNOFF FAIL `pfe_sector_eco`, 28 passed, nets rerouted 16,055 (at most 2,000; release run 03: 1,325), setup +7.5 ps; the ECO top then stopped because the ECO partition's abstract differs from the frozen one in its implant-layer obstructions | end-to-end run 02 |
 | rounding patch, function | SIGNOFF PARTIAL with design, bench, coverage and mutants passed: partition coverage 100% of lines and branches, mutants 90% and 100% (control); top coverage 100%, mutants 100% and 95%; every rounding case passes on the patched RTL and fails on the RCS-gate RTL | `signoff run signoff/pfe_sector_metal.toml --only design,bench,coverage,mutants` and likewise for `kilifi_pfe_metal` |
 | RCS-gate top's bench with the gate's top cases | coverage 100% of 1,014 lines and 552 branches (99.8% and 99.8% before) | `signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`, `runs/kilifi_pfe_eco-01-bench.rst` |
 | rounding patch bound to spares | 28 gates in 4 clusters, farthest connection 17.6 um, median 15 um; the changed nets found again from the two databases (42) equal the binding's list | `make metal-start metal-patch-sector` on the rebuilt partition (a stand-in for the RCS-gate partition) |
@@ -85,7 +85,8 @@ Release 1.1 (spares and the metal-only rounding ECO) is open:
 
 - The metal-only ECO's routing stage (`flow/eco/route_held.tcl`) routes a mock change clean of router markers with every other wire held, but sign-off's routing check then finds two or three corner spacing markers between new and held wires, which the router does not check against special wiring. With the real patch, the spares' output pins have no access point, since they had no net in the base route; the router's access step crashes on the held database, and run before the nets are held it moves every pin's access point, after which 6 Metal Spacing markers stayed. Routing with twice the spacing did not converge either. The stage now also runs the router's own check over the patch area and routes marked nets again around an obstruction, which was not yet run.
 - The top laid out again for the deeper north stations passed sign-off (SIGNOFF PASS, `record` written) and every own check that ran, but its sign-off and checks were started by hand on end-to-end run 02's top, because `make signoff` starts them only after the RCS-gate partition's lane, which took almost four hours, and the run could not end in its session. Idle power on the new top, the RCS-gate top and its sign-off, the ECO's own checks and the hand-off views have no result. One clean `make signoff` that ends is still needed. Detailed routing at both levels took about twice as long with spares as in release run 03, and the top's first pass had 12,153 markers against 633; the cause was not examined.
-- Not yet run: the RCS-gate ECO's sign-off on the partition with spares (its repair round was routing again after DRT-1231 in run 02); the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; the lanes of the three designs in `make signoff`; the release 1.1 run.
+- The RCS-gate ECO on the partition with spares fails sign-off's reroute goal (16,055 nets against at most 2,000), probably from its repair round's retry after DRT-1231 (not traced), and the ECO top stops because the ECO partition's abstract now differs from the frozen one in its implant-layer obstructions (`cmp` in `eco-top`). So the RCS-gate top has no build and no sign-off at the station fix.
+- Not yet run: the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; the lanes of the three designs in `make signoff`; the release 1.1 run.
 - `runs/signoff.csv` holds end-to-end run 02's figures for the partition with spares and the top of the station fix (the top's from the sign-off started by hand on that run's top); the ECO rows are still those of the end-to-end run before release 1.0.
 - The spare plan takes 2.9% of the partition's cells, above the 1 to 2% that spares usually take, because the rounding patch's connections stay within about 15 um only at a 15 um pitch (specification, Spare cells). A used spare flop stays off the scan chains.
 - No mutant of the default draw lands in the rounding logic; only a hand-made saturation fault was seen to fail the rounding cases. `tests/cases/metal` holds a metal copy of every frozen and RCS-gate case (2.2 MB), because the rounding changes almost every grid.
