@@ -4,7 +4,13 @@ SECTOR_CONFIG := $(CURDIR)/flow/pfe_sector/config.mk
 SECTOR_BUILD := $(CURDIR)/build/flow/pfe_sector
 SECTOR_RESULTS := $(SECTOR_BUILD)/results/asap7/pfe_sector/base
 SECTOR_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(SECTOR_CONFIG) NUM_CORES=$(NUM_CORES)
-CHECK_FLOORPLAN = openroad -no_init -python -exit scripts/check_floorplan.py
+# Spare clusters are the base of the metal-only ECO and are built only with SPARES=1. The checks
+# then require the counts that the configurations plan (SPARE_PLAN), and none otherwise.
+export SPARES ?= 0
+spare-plan = $(if $(filter 1,$(SPARES)),$(shell sed -n 's/^SPARE_PLAN *= *//p' $(1)),0)
+export SECTOR_SPARE_CLUSTERS := $(call spare-plan,$(SECTOR_CONFIG))
+export TOP_SPARE_CLUSTERS := $(call spare-plan,$(CURDIR)/flow/kilifi_pfe/config.mk)
+CHECK_FLOORPLAN = openroad -no_init -python -exit scripts/check_floorplan.py --spare-clusters $(SECTOR_SPARE_CLUSTERS)
 
 .PHONY: all
 all: place-sector floorplan-check early-sector
@@ -118,8 +124,8 @@ cell-count-sector:
 floorplan-check: place-sector
 	$(CHECK_FLOORPLAN) $(SECTOR_CONFIG) $(SECTOR_RESULTS)/2_floorplan.odb $(SECTOR_RESULTS)/3_place.odb
 
-# The check must reject a configuration that routes above M5, a database with a moved pin, and
-# one with a spare moved and unfixed and a spare cluster missing.
+# The check must reject a configuration that routes above M5, a database with a moved pin, and,
+# with SPARES=1, one with a spare moved and unfixed and a spare cluster missing.
 floorplan-check-detects: place-sector
 	mkdir -p build/flow/floorplan_detects
 	! $(CHECK_FLOORPLAN) tests/cases/floorplan/config_routing_m7.mk $(SECTOR_RESULTS)/2_floorplan.odb \
@@ -130,6 +136,11 @@ floorplan-check-detects: place-sector
 	! $(CHECK_FLOORPLAN) $(SECTOR_CONFIG) $(SECTOR_RESULTS)/2_floorplan.odb \
 	  build/flow/floorplan_detects/moved_pin.odb > build/flow/floorplan_detects/moved_pin.log
 	grep '^FAIL  in_\* south, out_\* north' build/flow/floorplan_detects/moved_pin.log
+	$(if $(filter 1,$(SPARES)),$(MAKE) floorplan-check-detects-spares)
+
+.PHONY: floorplan-check-detects-spares
+floorplan-check-detects-spares:
+	mkdir -p build/flow/floorplan_detects
 	PLACED_ODB=$(SECTOR_RESULTS)/3_place.odb BAD_ODB=build/flow/floorplan_detects/moved_spare.odb \
 	  openroad -no_init -exit tests/cases/floorplan/break_spares.tcl > build/flow/floorplan_detects/break_spares.log
 	! $(CHECK_FLOORPLAN) $(SECTOR_CONFIG) $(SECTOR_RESULTS)/2_floorplan.odb \
@@ -152,8 +163,8 @@ clean-sector:
 # clusters intact where the floorplan put them
 PLACED_CHECK = openroad -no_init -exit -threads 4 flow/lib/check_placed.tcl
 SPARE_CHECK = openroad -no_init -python -exit -threads 1 scripts/spare_cells.py
-SECTOR_SPARES = --clusters $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' $(SECTOR_CONFIG))
-TOP_SPARES = --clusters $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/kilifi_pfe/config.mk)
+SECTOR_SPARES = --clusters $(SECTOR_SPARE_CLUSTERS)
+TOP_SPARES = --clusters $(TOP_SPARE_CLUSTERS)
 
 # A metal-only ECO names the spares that it uses in a file, in which every spare name counts,
 # given as SPARE_USED (partition) and TOP_SPARE_USED (top). Those may leave their tie nets and
@@ -184,7 +195,7 @@ placed-check-detects: place-sector
 	! PLACED_ODB=build/flow/placed_detects/bad.odb $(PLACED_CHECK) > build/flow/placed_detects/check.log
 	grep '^FAIL  macros .* overlap' build/flow/placed_detects/check.log
 	grep '^FAIL  .* supply pins unconnected' build/flow/placed_detects/check.log
-	$(MAKE) placed-check-detects-spares
+	$(if $(filter 1,$(SPARES)),$(MAKE) placed-check-detects-spares)
 
 # The spare check must reject a spare input moved off its tie net, a spare output driving logic
 # and a spare that can be touched. With those spares listed as used it must pass the first two

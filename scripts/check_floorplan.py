@@ -80,8 +80,6 @@ def check_settings(settings):
         value = settings.get(key, "")
         report(re.match(r"^[0-9.]+$", value) is not None and float(value) > 0,
                f"macro keep-out set ({key} = {value or 'unset'})")
-    report(re.match(r"^[0-9]+$", settings.get("SPARE_CLUSTERS", "")) is not None,
-           f"spare clusters planned (SPARE_CLUSTERS = {settings.get('SPARE_CLUSTERS', 'unset')})")
 
 
 def check_utilization(block):
@@ -216,8 +214,7 @@ def sinks(net, seen=None):
     return found
 
 
-def check_spare_count(block, settings):
-    planned = int(settings.get("SPARE_CLUSTERS", "0") or "0")
+def check_spare_count(block, planned):
     clusters = {spare_cells.SPARE_NAME.match(inst.getName()).group(1) for inst in spare_cells.spare_instances(block)}
     report(len(clusters) == planned, f"{planned} spare clusters in the floorplan ({len(clusters)} found)")
 
@@ -266,6 +263,8 @@ def check_chains(block):
 def main(arguments):
     parser = argparse.ArgumentParser(prog="check_floorplan.py")
     parser.add_argument("--used", help="file that names the spares a metal-only ECO uses")
+    parser.add_argument("--spare-clusters", type=int, required=True,
+                        help="spare clusters planned (0 when the base is built without them)")
     parser.add_argument("config")
     parser.add_argument("floorplan")
     parser.add_argument("placed")
@@ -284,7 +283,7 @@ def main(arguments):
     print(f"floorplan: {floorplan}")
     floorplan_block = read_block(floorplan)
     check_utilization(floorplan_block)
-    check_spare_count(floorplan_block, settings)
+    check_spare_count(floorplan_block, options.spare_clusters)
 
     print(f"placement: {placed}")
     block = read_block(placed)
@@ -292,7 +291,7 @@ def main(arguments):
     check_pins(block)
     check_chains(block)
     used = spare_cells.read_used(options.used) if options.used else ()
-    spare_cells.check(block, int(settings.get("SPARE_CLUSTERS", "0") or "0"), used, floorplan_block, report)
+    spare_cells.check(block, options.spare_clusters, used, floorplan_block, report)
 
     print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")
     return 1 if failures else 0

@@ -7,11 +7,12 @@
 #
 # Lanes that share nothing run side by side:
 #   partition to GDS, repair round and views (8 threads)
-#   then  top to GDS and repair round (8)  |  partition sign-off (3) and checks
-#         |  ECO partition to GDS, repair round and views (4), its sign-off (3)
-#   (the top's second repair round runs on 14 threads, after the other lanes of that phase end)
-#   then  top sign-off (8), checks and hand-off views  |  ECO top (4), its sign-off (6), the ECO's
-#         checks and hand-off views
+#   then  top to GDS and repair round (8; its second round on 14), then at once the top's
+#         sign-off (8) beside the top's checks and hand-off views
+#      |  partition sign-off (3) and checks
+#      |  ECO partition to GDS, repair round and views (4), its sign-off (3), then, once the top
+#         is built too, the ECO top (4), its sign-off (5) beside the ECO's checks and hand-off
+#         views
 # The own tests run last, on the frozen tree and on the ECO's copy of it.
 set -u
 cd "$(dirname "$0")/.."
@@ -84,9 +85,9 @@ lane_eco_partition() {
   fi
 }
 
-# lane: the top's sign-off and checks
+# lane: the top's sign-off, and beside it the checks, which read the routed databases only
 lane_top_checks() {
-  step signoff_top "" signoff_run signoff/kilifi_pfe.toml -j 8 --out build/signoff_top
+  step signoff_top "" signoff_run signoff/kilifi_pfe.toml -j 8 --out build/signoff_top &
   step scan_top "" make scan-top SCAN_TOP_ODB=$top_final/6_final.odb SCAN_CPUS=8-11
   step fourstate_gates "" make fourstate-gates SECTOR_NETLIST=$sector_final/6_final.v TOP_NETLIST=$top_final/6_final.v
   step ingress_gates "" make ingress-gates SECTOR_NETLIST=$sector_final/6_final.v TOP_NETLIST=$top_final/6_final.v
@@ -98,12 +99,13 @@ lane_top_checks() {
   step vt_share "" make vt-share-final
   step placed_final "" make placed-check-final
   step handoff "" make collect-handoff
+  wait
 }
 
 # lane: the ECO top, its sign-off and the ECO's checks
 lane_eco_top() {
   if step eco_top_gds "" make eco-top TOP_CORES=4; then
-    step signoff_eco_top "" signoff_run signoff/kilifi_pfe_eco.toml -j 6 --out build/signoff_top_eco
+    step signoff_eco_top "" signoff_run signoff/kilifi_pfe_eco.toml -j 5 --out build/signoff_top_eco &
   else
     skipped signoff_eco_top "the ECO top did not build"
   fi
@@ -124,7 +126,20 @@ lane_eco_top() {
     SECTOR_FINAL_VIEW_RESULTS=$eco_views TOP_REPAIR_RESULTS=$eco_top
   step placed_final_eco "" make placed-check-final SECTOR_FINAL_VIEW_RESULTS=$eco_views TOP_REPAIR_RESULTS=$eco_top
   step handoff_eco "" make handoff-eco
+  wait
 }
+
+# waits until the named step has a verdict
+await_step() {
+  while [ ! -f "$out/$1.result" ]; do
+    sleep 20
+  done
+}
+
+# The hand-off scripts that both designs' hand-off steps share are written once, before the lanes
+# that may run those steps side by side.
+make --no-print-directory "$PWD/build/handoff/work/write_sdc.tcl" "$PWD/build/handoff/work/read_sdc.tcl" \
+  > "$out/handoff_scripts.log" 2>&1
 
 order=(partition_gds top_gds signoff_partition scan_partition floorplan_partition eco_partition_gds
   signoff_top scan_top fourstate_gates ingress_gates flat_timing idle_power hold_buffers vt_share
@@ -145,17 +160,21 @@ if [ "$from" = checks ]; then
   lane_eco_top &
   wait
 elif step partition_gds "" make views-sector NUM_CORES=8; then
-  lane_top &
-  lane_partition &
-  lane_eco_partition &
-  wait
-  if passed_step top_gds; then
-    lane_top_checks &
-    if passed_step eco_partition_gds; then
-      lane_eco_top &
+  (
+    lane_top
+    if passed_step top_gds; then
+      lane_top_checks
     fi
-    wait
-  fi
+  ) &
+  lane_partition &
+  (
+    lane_eco_partition
+    await_step top_gds
+    if passed_step top_gds && passed_step eco_partition_gds; then
+      lane_eco_top
+    fi
+  ) &
+  wait
 fi
 step own_tests "" sh -c 'make eco-tree && ECO=1 tests/run_all.sh'
 

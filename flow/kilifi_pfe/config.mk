@@ -79,13 +79,17 @@ export MACRO_ROWS_HALO_Y = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement: the tap clock gates are fixed beside the partition clk pins first, then the spare
-# clusters in three columns along the spine, and chains are stitched by location after global
-# placement
+# placement: the tap clock gates are fixed beside the partition clk pins first, then, with
+# SPARES = 1 only, the spare clusters in three columns along the spine (SPARE_PLAN, the count
+# that the spine's grid gives, held by the placement and scan checks), and chains are stitched
+# by location after global placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_SCRIPTS)/place_taps.tcl
+SPARES ?= 0
+SPARE_PLAN = 57
+ifeq ($(SPARES),1)
 export SPARE_PITCH = 11.6 15.12
-# count that the spine's grid gives, held by the placement and scan checks
-export SPARE_CLUSTERS = 57
+export SPARE_CLUSTERS = $(SPARE_PLAN)
+endif
 export SCAN_CHAINS = 8
 export SCAN_ORDER_BY_CLOCK = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/stitch_chains.tcl

@@ -72,5 +72,7 @@ foreach sector {0 1 2 3} {
         [expr {double(abs($x + $width / 2 - $pin_x) + abs([$row_box yMin] - $pin_y)) / $dbu}]]
 }
 
-# spare clusters around the fixed gates
-source [file join [file dirname [info script]] .. lib spares.tcl]
+# spare clusters around the fixed gates, when the configuration plans them (SPARES = 1)
+if {[info exists ::env(SPARE_PITCH)]} {
+    source [file join [file dirname [info script]] .. lib spares.tcl]
+}

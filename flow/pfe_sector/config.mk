@@ -60,12 +60,16 @@ export MACRO_ROWS_HALO_Y = 2
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# Spare clusters go on a 15 x 15.12 um grid once the taps are in, fixed before global placement.
-# SPARE_CLUSTERS is the count that this grid gives, which the floorplan, placement and scan
-# checks require.
+# Spare clusters, the base of the metal-only ECO, are built only with SPARES = 1: then they go on
+# a 15 x 15.12 um grid once the taps are in, fixed before global placement. SPARE_PLAN is the
+# count that this grid gives, which the floorplan, placement and scan checks then require.
+SPARES ?= 0
+SPARE_PLAN = 75
+ifeq ($(SPARES),1)
 export POST_TAPCELL_TCL = $(FLOW_LIB)/spares.tcl
 export SPARE_PITCH = 15 15.12
-export SPARE_CLUSTERS = 75
+export SPARE_CLUSTERS = $(SPARE_PLAN)
+endif
 
 # placement: chains are stitched by location after global placement
 export SCAN_CHAINS = 16

@@ -39,14 +39,15 @@ iverilog -g2012 -o "$OUT/scan_shift_tb.vvp" -s scan_shift_tb -I "$OUT" $DEFINES 
 (cd "$OUT" && taskset -c "$CPUS" vvp -n scan_shift_tb.vvp) > "$OUT/scan_shift_tb.log" 2>&1 || true
 grep -E '^(chain|link|FAIL|[0-9]+ passed)' "$OUT/scan_shift_tb.log" || true
 
-# Spare clusters: the planned count, tied and open, none on a chain. SPARE_USED names the spares
-# that a metal-only ECO uses.
-SPARE_CLUSTERS=$(sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/$DESIGN/config.mk)
-SPARES=passed
-taskset -c "$CPUS" openroad -no_init -python -exit -threads 1 scripts/spare_cells.py --clusters "${SPARE_CLUSTERS:-0}" \
-  ${SPARE_USED:+--used "$SPARE_USED"} "$OUT/design.odb" > "$OUT/spares.log" 2>&1 || SPARES=failed
+# Spare clusters: the planned count (SPARE_CLUSTERS, which the Makefile gives for each level, 0
+# without spares), tied and open, none on a chain. SPARE_USED names the spares that a metal-only
+# ECO uses.
+: "${SPARE_CLUSTERS:?SPARE_CLUSTERS, the planned spare clusters, is not set}"
+SPARE_RESULT=passed
+taskset -c "$CPUS" openroad -no_init -python -exit -threads 1 scripts/spare_cells.py --clusters "$SPARE_CLUSTERS" \
+  ${SPARE_USED:+--used "$SPARE_USED"} "$OUT/design.odb" > "$OUT/spares.log" 2>&1 || SPARE_RESULT=failed
 grep -E '^(FAIL|spare cells: [0-9]+ failed)' "$OUT/spares.log" || true
 
 grep -q '^[0-9]* passed, 0 failed$' "$OUT/scan_shift_tb.log" ||
   { echo "chain traces are in $OUT/trace.txt"; exit 1; }
-[ "$SPARES" = passed ] || { echo "FAIL: spare cells, see $OUT/spares.log"; exit 1; }
+[ "$SPARE_RESULT" = passed ] || { echo "FAIL: spare cells, see $OUT/spares.log"; exit 1; }
