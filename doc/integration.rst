@@ -19,7 +19,7 @@ instance        sector  place                orientation  lower left (um)
 ``u_sector_3``  3       south-west           MY           1.080, 10.800
 ==============  ======  ===================  ===========  ====================
 
-The positions are those that the top's floorplan script computed in end-to-end run 02. The script derives them from the partition's LEF, the channel settings and the spine's width, which follows the top's cell area, so they move if the outline or the spine's logic changes. In that run the spine was 36.720 um wide (x 181.440 to 218.160), the channel along the south edge 9.72 um and the channel between the north and south pairs 6.75 um. The script fails if either channel exceeds 10 um. Sector n holds the azimuth bins whose top two bits equal n (specification, section Levels).
+The positions are those that the top's floorplan script computed in end-to-end runs 02 and 03. The script derives them from the partition's LEF, the channel settings and the spine's width, which follows the top's cell area, so they move if the outline or the spine's logic changes. In that run the spine was 36.720 um wide (x 181.440 to 218.160), the channel along the south edge 9.72 um and the channel between the north and south pairs 6.75 um. The script fails if either channel exceeds 10 um. Sector n holds the azimuth bins whose top two bits equal n (specification, section Levels).
 
 Pins
 ----
@@ -233,7 +233,7 @@ The ECO partition keeps the frozen outline, pins and macro placement, and its to
 Spare cells and the metal-only ECO
 ----------------------------------
 
-From release 1.1 on, both levels hold spare cells in their base layers, so that a later change can be made in the metal masks alone. They are 13-cell clusters (two inverters, a NAND2, three NOR2, an AOI21, an OAI21, an XOR2, an XNOR2, a ``BUFx4f``, a ``DFFHQNx1`` and the ``TIELOx1`` that ties them), named ``spare_<cluster>_<role>``, fixed in place, with every input on the cluster's tie net and every output open. The partition holds 75 clusters on a 15 x 15.12 um grid over its rows, including its bank channels, and the spine 57 in three columns along its length. They take no port, no pin and no chain position, and the spare flop's clock is tied, so neither the timing views nor the scan interface change. Their leakage is in the power figures.
+Built with ``SPARES=1``, both levels hold spare cells in their base layers, so that a later change can be made in the metal masks alone. Release 1.0 and the default build hold none, and the metal-only ECO below is deferred. They are 13-cell clusters (two inverters, a NAND2, three NOR2, an AOI21, an OAI21, an XOR2, an XNOR2, a ``BUFx4f``, a ``DFFHQNx1`` and the ``TIELOx1`` that ties them), named ``spare_<cluster>_<role>``, fixed in place, with every input on the cluster's tie net and every output open. The partition holds 75 clusters on a 15 x 15.12 um grid over its rows, including its bank channels, and the spine 57 in three columns along its length. They take no port, no pin and no chain position, and the spare flop's clock is tied, so neither the timing views nor the scan interface change. Their leakage is in the power figures.
 
 The metal-only ECO rounds feature 3 to nearest (interface document, section Doppler rounding). It is made on the RCS-gate partition with 28 of its spares and the changed nets only, so the metal-ECO partition keeps every cell, pin, outline and base layer of the RCS-gate partition, and its top is that top with new views. Its constraints are the frozen ones. ``make handoff-metal`` collects its views into ``build/handoff/metal/``. A receiver of the metal-ECO partition must expect the new rounding in every grid. Its configuration stream is that of the RCS-gate partition.
 

@@ -28,7 +28,7 @@ Sector n holds the azimuth bins whose top two bits equal n. The east pair is pla
 Size
 ~~~~
 
-The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end run 02 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition, in run 04 and again in end-to-end run 02, and 38,311 in the top of the station fix (end-to-end run 02, 36,114 in release 1.0).
+The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end runs 02 and 03 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition, in run 04 and again in end-to-end runs 02 and 03, and 38,311 in the top of the station fix with spares (end-to-end run 02; 36,114 in release 1.0).
 
 The top is about 2.6 times its estimate. To see where the cells go, ``make units-top`` synthesizes the top RTL again with the flow's top settings, except that every unit below is kept as a module of its own (``SYNTH_WRAPPERS`` extended by the unit modules), and counts each unit's cells and flops (``scripts/unit_cells.py``). The kept boundaries change what synthesis can share, so the units add up to 406 cells fewer than the flat synthesis. The flop count, 8,433, is the same in both. Every unit's count includes its clock gate.
 
@@ -263,12 +263,12 @@ The RTL is frozen. The partition's last change is the scatter's constant-index l
 Change readiness
 ----------------
 
-A gate on RCS by range band is expected after sign-off. The detection keeps its RCS and range bin up to the scatter's first stage, configuration words reach the partition unchanged, and unknown configuration addresses are ignored. The scatter already has a drop path. The change can then be made on the frozen partition without moving pins, outline or macros. After release 1.0 a second change was asked for, the rounding of feature 3 to nearest, to be made in the metal masks alone as a change to a taped-out block would be. The base of both levels therefore holds spare cells (section Spare cells), and the rounding is made on them (section Metal-only ECO).
+A gate on RCS by range band is expected after sign-off. The detection keeps its RCS and range bin up to the scatter's first stage, configuration words reach the partition unchanged, and unknown configuration addresses are ignored. The scatter already has a drop path. The change can then be made on the frozen partition without moving pins, outline or macros. After release 1.0 a second change was asked for, the rounding of feature 3 to nearest, to be made in the metal masks alone as a change to a taped-out block would be. It is deferred. Its base of spare cells (section Spare cells) is built only when the flow is given ``SPARES=1``, and the rounding is made on them (section Metal-only ECO); the default build holds no spares, so its partition is release 1.0's.
 
 Spare cells
 -----------
 
-Both levels hold spare cells in their base layers, so that a later change can be made in the metal masks alone. The spares are sized for a patch of about 30 gates and 2 flops anywhere in the scatter, the formatter, the RCS gate or the configuration logic of the partition, and for a patch of the same size anywhere along the spine, with each new gate within about 15 um of the cells that it connects to.
+With ``SPARES=1``, both levels hold spare cells in their base layers, so that a later change can be made in the metal masks alone; the default build holds none. The spares are sized for a patch of about 30 gates and 2 flops anywhere in the scatter, the formatter, the RCS gate or the configuration logic of the partition, and for a patch of the same size anywhere along the spine, with each new gate within about 15 um of the cells that it connects to.
 
 A cluster is one row of 13 abutted cells, 5.454 um long and 1.47 um2 in area:
 
@@ -307,7 +307,7 @@ The clusters are placed right after the taps at both levels, before global place
 Spares in the flow and checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One script holds a level's spares to the rules below, and the floorplan, placement and scan checks all call it. ``SPARE_CLUSTERS`` in each level's flow settings gives the planned count, which is the level's cluster count in the table above.
+One script holds a level's spares to the rules below, and the floorplan, placement and scan checks all call it. ``SPARE_PLAN`` in each level's flow settings gives the planned count, which is the level's cluster count in the table above; the checks require it with ``SPARES=1`` and no spare otherwise. The detects cases that break a spare run only with ``SPARES=1``.
 
 - The level holds exactly the planned number of clusters, each with the 13 cells of the mix and their masters, and no other cell is named ``spare_*``.
 - Every spare is FIRM and do-not-touch, and each cluster stands abutted in role order on one row, in the row's orientation. Against a reference database (the floorplan in the partition, the first placement stage at the top) every spare keeps its place.

@@ -43,3 +43,7 @@ kilifi_pfe-09,top,rtl,,,,,,,d56a928,north spine stations 10 to 13 words: top ben
 e2e-02,partition,signoff,+7.1,0,+10.0,0,0,4799,d56a928,make signoff --record from a clean checkout: SIGNOFF PASS 28 checks with the spares; record written; 119 minutes to views (detailed route 49.5 minutes)
 e2e-02,top,drt,+16.2,0,,0,0,,d56a928,station fix and spares: 41685 cells at synthesis; spine 36.72 um; global route setup +16.2 ps without overflow; route clean after 12153/1128/629/6/0 markers (66 minutes)
 e2e-02,top,signoff,+43.7,0,+5.1,0,0,6778,d56a928,SIGNOFF PASS 29 checks (started by hand on run 02 top); IR 1.93%; flat +7.1/+5.1 ps with c2dcd37; scan ingress fourstate SLVT placement hold census pass
+e2e-03,partition,signoff,+12.0,0,+10.0,0,0,4679,5875280,make signoff --record from a clean checkout without spares: SIGNOFF PASS 28 checks; figures equal release run 03; record written; 81 minutes to views (detailed route 33 minutes; CI beside it for 32)
+e2e-03,partition_eco,signoff,+6.5,0,+10.0,0,0,4785,5875280,SIGNOFF PASS 29 checks; 751 added 1 removed 16 resized 5 moved 1325 nets rerouted; repair round 37 cells without DRT-1231
+e2e-03,top,drt,+29.5,0,+9.1,0,0,,5875280,station fix without spares: global route without overflow; route clean after 11334/1191/644/10/0 markers (58 minutes); top built in 172 minutes with both rounds
+e2e-03,top,signoff,-29.8,,+5.2,0,,,5875280,sign-off timing (run still going): setup -29.8 ps SS func npu_ready to u_merge.skid_data; flat timing FAIL -36.3 ps; second round saw -7.31 ps but repaired no setup path; scan ingress fourstate pass

@@ -40,18 +40,18 @@ kilifi_pfe_eco,wire_length_um,309168
 pfe_sector,bench_encode_cycles,16446
 pfe_sector,bench_point_cycles,8
 pfe_sector,bench_scatter_interval_cycles,2
-pfe_sector,cell_area_um2,4799.01
+pfe_sector,cell_area_um2,4678.63
 pfe_sector,core_area_um2,24971.2
 pfe_sector,die_area_um2,25663.4
 pfe_sector,excepted_endpoints,0
 pfe_sector,exceptions,6
-pfe_sector,hold_slack_ns,0.010005
+pfe_sector,hold_slack_ns,0.010002
 pfe_sector,period_ns,0.94
-pfe_sector,power_mw,86.2479
-pfe_sector,setup_slack_ns,0.007138
+pfe_sector,power_mw,86.1797
+pfe_sector,setup_slack_ns,0.012049
 pfe_sector,synth_cells,32592
 pfe_sector,timed_endpoints,32130
-pfe_sector,wire_length_um,182641
+pfe_sector,wire_length_um,181208
 pfe_sector_eco,bench_encode_cycles,15271
 pfe_sector_eco,bench_point_cycles,8
 pfe_sector_eco,bench_scatter_interval_cycles,2

@@ -1,26 +1,27 @@
 # Kilifi-PFE
 
-Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The partition's RTL is frozen, and the RCS-gate change is made on the frozen partition's routed database as an ECO. Since release 1.0 the top's RTL has changed once: the spine stations in front of the north partitions hold 13 words instead of 10, so that every sector takes back-to-back detections at one every second cycle at `dsp_*`, as the interface asks (`runs/kilifi_pfe-09-scatter-rate.rst`).
+Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The partition's RTL is frozen, and the RCS-gate change is made on the frozen partition's routed database as an ECO. Since release 1.0 the top's RTL has changed once: the spine stations in front of the north partitions hold 13 words instead of 10, so that every sector takes back-to-back detections at one every second cycle at `dsp_*`, as the interface asks (`runs/kilifi_pfe-09-scatter-rate.rst`). The top was laid out again for it in end-to-end run 03 (commit `5875280`, `runs/signoff-e2e-03.rst`), where it misses setup by 29.8 ps on `npu_ready`'s paths, so the station fix is not yet signed off.
 
-![Routed top kilifi_pfe (release run 03, after its second repair round): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
+![Routed top kilifi_pfe of the station fix (end-to-end run 03, after its second repair round): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
 
 **Release 1.0 is commit `00b0ee1`.** Release run 03 (record `runs/signoff-release-03.rst`) ran `SIGNOFF_FLAGS=--release make signoff` from a clean checkout of that commit, with nothing started by hand, and ended with SIGNOFF PASS for all four sign-off runs, each with `--release` and with its `lock` and `record` checks passed: `pfe_sector` (29 checks), `kilifi_pfe` (30), the RCS-gate ECO partition `pfe_sector_eco` (30) and the ECO top `kilifi_pfe_eco` (31). Every own step of the run passed on the final routed databases of both designs: scan shift, floorplan check, four-state run, ingress probe, flat timing in `func`, `shift` and `capture`, idle power, hold-buffer census, SLVT share, placement checks, the ECO's change list and the hand-off views. It took 4 h 50 min on 15 cores.
 
-**Release 1.1 is in progress and not released.** It puts spare cells into the base of both levels and makes one functional change, feature 3 rounded to nearest, on the RCS-gate partition in the metal masks alone (specification, sections Spare cells and Metal-only ECO; interface, section Doppler rounding). Since release 1.0, main holds the spare stage in both levels' flows, the own checks that treat spares apart, the rounding patch set with its cases, the metal-only ECO's binding and routing stages, and the configurations of both metal designs. Main also holds the deeper north spine stations and the top bench's `rate` run that times each sector's back-to-back detections at `dsp_*`, so the top must be laid out and signed off again. The metal-only ECO's routing stage does not yet route the real patch clean, and `make signoff` does not yet build the metal designs, so no release 1.1 run was made. End-to-end run 02 (`SIGNOFF_FLAGS=--record make signoff` from a clean checkout of `d56a928`) signed off the partition with spares and recorded it; its top and both ECO levels were still building when this was written (`runs/signoff-e2e-02.rst`). What ran, and its figures, is in the table below and in `runs/spares-01-checks.rst`, `runs/spares-02-partition.rst`, `runs/pfe_sector_metal-01-route.rst` and `runs/kilifi_pfe-09-scatter-rate.rst`.
+**The station fix, commit `5875280`.** End-to-end run 03 (record `runs/signoff-e2e-03.rst`) ran `SIGNOFF_FLAGS=--record make signoff` from a clean checkout of that commit, with `build/` empty and nothing started by hand, at the script's pinned thread counts. It did not sign the station fix off. The partition (SIGNOFF PASS, 28 checks, every figure equal to release run 03's) and the RCS-gate partition (SIGNOFF PASS, 29 checks, 1,325 nets rerouted, goals met) passed, with their scan and floorplan checks, and the top routed clean with both repair rounds (172 minutes). The top's sign-off then found setup at SS in `func` 29.8 ps short on paths from `npu_ready` into the egress merge's skid register (`u_merge.skid_data[129]` and four more; hold +5.2 ps at FF, every other mode and corner met), and flat timing found the same path at -36.3 ps (FAIL). The RCS-gate top is that top byte for byte, with the same miss. The top's own scan shift, four-state run and ingress probe (8, 9, 9, 8 cycles) passed on its routed database and netlists. The run's sign-off of both tops was still in its DRC, and its later steps were still running, when this was written; their results are not in this commit. The cause, each repair round's own slew buffers on that path, and what it needs are under Open.
+
+**Release 1.1 (spare cells and the metal-only rounding ECO) is deferred.** Its parts stay in the tree, outside `make signoff` and outside CI's layout steps: the spare stage of both levels, which the flow runs only with `SPARES=1` (the default build holds no spares, so the partition is release 1.0's); the spare rules of the own checks, which require the planned clusters only with `SPARES=1`, and the detects cases that break spares, which run only then; the metal-only ECO's binding, routing and report stages (`flow/eco/metal.mk`, `flow/eco/metal_patch.tcl`, `flow/eco/route_held.tcl`, `scripts/metal_changes.py`); and the configurations of both metal designs. The spare base was last built, with spares by default, and signed off at commit `d56a928` (end-to-end run 02, `runs/signoff-e2e-02.rst`; at this commit that build needs `SPARES=1`); the metal-only ECO's binding and routing stages last ran at commit `e15c037` (`runs/pfe_sector_metal-01-route.rst`) and do not yet route the real patch clean. CI still applies the rounding patch set in `eco/metal/` and runs its model tests, benches and own tests (`make metal-tree`, `METAL=1 tests/run_all.sh`). What ran of release 1.1 before it was deferred:
 
 | item | figure | run |
 |---|---|---|
-| partition with spares (75 clusters, 975 cells, 2.9% of the cells) | SIGNOFF PASS, 28 checks, `record` written to `runs/signoff.csv`: setup +7.1 ps at SS (release 1.0: +12.0), hold +10.0 ps at FF (+10.0), cell area 4,799 um2 (4,678.6), power 86.25 mW (86.2, estimate); 16 scan chains and the floorplan check pass | end-to-end run 02, `runs/signoff-e2e-02.rst` (the same figures as spares run 02) |
-| top with spares and the deeper north stations | SIGNOFF PASS, 29 checks, `record` written: setup +43.7 ps at SS, hold +5.1 ps at FF, IR 1.93% (estimate), port skew 22.3 ps, clock slew 47.6 ps at TT, 354.6 mW (estimate), 41,685 cells at synthesis and 38,311 at the size check, spine 36.72 um, die 399.600 x 303.210 um; own checks pass: scan shift (8 chains, 8,433 flops), ingress 8, 9, 9, 8 cycles and the four-state run on the routed netlists, flat timing +7.1 ps setup and +5.1 ps hold in every mode (with the spare-clock fix of `c2dcd37`), SLVT 4.0%, placement checks, hold census | top built by end-to-end run 02 (194 minutes); its sign-off and checks started by hand on it beside the run, `runs/signoff-e2e-02.rst` |
-| RCS-gate ECO on the partition with spares | the stage left all 975 spares unchanged (`FLW-0925`); its repair round stopped once at DRT-1231, and its retry and clean-up step rerouted so much that sign-off failed one goal: SIGNOFF FAIL `pfe_sector_eco`, 28 passed, nets rerouted 16,055 (at most 2,000; release run 03: 1,325), setup +7.5 ps; the ECO top then stopped because the ECO partition's abstract differs from the frozen one in its implant-layer obstructions | end-to-end run 02 |
+| partition with spares (75 clusters, 975 cells, 2.9% of the cells) | SIGNOFF PASS, 28 checks: setup +7.1 ps at SS, hold +10.0 ps at FF, cell area 4,799 um2 (4,678.6 without spares), power 86.25 mW (estimate) | end-to-end run 02 at `d56a928`, `runs/signoff-e2e-02.rst` |
+| top with spares and the deeper north stations | SIGNOFF PASS, 29 checks: setup +43.7 ps at SS, hold +5.1 ps at FF, IR 1.93% (estimate); own checks passed | top built by end-to-end run 02; its sign-off and checks started by hand beside the run, `runs/signoff-e2e-02.rst` |
+| RCS-gate ECO on the partition with spares | SIGNOFF FAIL `pfe_sector_eco` on the reroute goal only (16,055 nets, at most 2,000) after its repair round's retry at DRT-1231; the ECO top stopped at the comparison of the two abstracts, which differ in their implant-layer obstructions | end-to-end run 02 |
 | rounding patch, function | SIGNOFF PARTIAL with design, bench, coverage and mutants passed: partition coverage 100% of lines and branches, mutants 90% and 100% (control); top coverage 100%, mutants 100% and 95%; every rounding case passes on the patched RTL and fails on the RCS-gate RTL | `signoff run signoff/pfe_sector_metal.toml --only design,bench,coverage,mutants` and likewise for `kilifi_pfe_metal` |
-| RCS-gate top's bench with the gate's top cases | coverage 100% of 1,014 lines and 552 branches (99.8% and 99.8% before) | `signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`, `runs/kilifi_pfe_eco-01-bench.rst` |
-| rounding patch bound to spares | 28 gates in 4 clusters, farthest connection 17.6 um, median 15 um; the changed nets found again from the two databases (42) equal the binding's list | `make metal-start metal-patch-sector` on the rebuilt partition (a stand-in for the RCS-gate partition) |
-| metal routing, changed nets only | not clean: spare outputs have no access point in the base, and recomputing access points leaves 6 markers (`runs/pfe_sector_metal-01-route.rst`) | `make metal-route-sector` |
+| rounding patch bound to spares | 28 gates in 4 clusters, farthest connection 17.6 um, median 15 um; the changed nets found again from the two databases (42) equal the binding's list | `make metal-start metal-patch-sector` on the rebuilt partition with spares (a stand-in for the RCS-gate partition), `e15c037` |
+| metal routing, changed nets only | not clean: spare outputs have no access point in the base, and recomputing access points leaves 6 markers (`runs/pfe_sector_metal-01-route.rst`) | `make metal-route-sector`, `e15c037` |
 
-The partition picture in `runs/pfe_sector-layout.png` is the rebuilt partition with spares (spares run 02, spare clusters in magenta); the top picture is release run 03's.
+The pictures in `runs/kilifi_pfe-layout.png` and `runs/pfe_sector-layout.png` are end-to-end run 03's routed top and partition.
 
-Earlier runs are kept in `runs/`: the end-to-end run (`runs/signoff-e2e.rst`), whose checkout moved while it ran and whose second repair round was started by hand, and release runs 01 and 02, which stopped at the top's first repair round with 129 router markers that the round could not clear in its own session. Since commit `95923dd` the markers are cleared in a step of its own after each round, in a new session on the round's written database; in release run 03 that step cleared them in one pass.
+Earlier runs are kept in `runs/`: the end-to-end run (`runs/signoff-e2e.rst`), whose checkout moved while it ran and whose second repair round was started by hand, release runs 01 and 02, which stopped at the top's first repair round with 129 router markers that the round could not clear in its own session, and end-to-end run 02, which could not end in its session. Since commit `95923dd` the markers are cleared in a step of its own after each round, in a new session on the round's written database.
 
 ## Targets
 
@@ -57,7 +58,7 @@ Every figure is from release run 03 (commit `00b0ee1`) unless its row names anot
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, release run 03 |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage`, release run 03 |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, release run 03; by unit in `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 17 passed in 37.7 minutes at commit `d56a928` (the station fix and the rate run), beside the partition build of end-to-end run 02 on 8 threads; 17 passed in 24.7 minutes at commit `e15c037` (release 1.1 in progress, with the metal copy's function step), on a machine shared with the RCS-gate ECO's and the top's builds; 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 17 passed in 31.4 minutes at commit `5875280` (spares only with `SPARES=1`), beside the partition build of end-to-end run 03 on 8 threads; 17 passed in 37.7 minutes at commit `d56a928` (the station fix and the rate run), beside the partition build of end-to-end run 02 on 8 threads; 17 passed in 24.7 minutes at commit `e15c037` (release 1.1 in progress, with the metal copy's function step), on a machine shared with the RCS-gate ECO's and the top's builds; 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's cells down by unit: 41,685 at synthesis since the station fix (commit `d56a928`), 39,307 in release 1.0.
 
@@ -72,22 +73,24 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - The repair rounds' settings reach only their own level. They had been exported to every make step, so the top's margins had overridden the partition's; partition run 05's round ran with the top's margins, which are now the partition's own.
 - The flat-timing miss from `scan_in` and the idle-power errors (check's own flop models racing the bench), as recorded in `runs/kilifi_pfe-08-signoff.rst`.
 - Hold-buffer census by class (`make hold-buffers`), drop maps of the top's IR (`make ir-maps`), placement checks on the routed databases (`make placed-check-final`), each seen to fail on a bad input.
-- `make signoff` builds both levels and the ECO in parallel lanes at pinned thread counts, runs the four sign-off runs and the own checks, and prints a timeline.
+- `make signoff` builds both levels and the ECO in parallel lanes at pinned thread counts, runs the four sign-off runs and the own checks, and prints a timeline. Each top's sign-off starts as soon as that top is built, beside its own checks (end-to-end run 03: the top built at 4 h 13 min, its sign-off started at once).
 - CI runs its independent steps side by side, and also makes the ECO's copy of the tree and runs its model tests and its partition and top benches.
 - Two top-level cases of the RCS gate, generated with the patched model, run in the ECO top's sign-off bench (`rcs_gate`, and `rcs_gate_order` for threshold words right after START, right after END, behind a START that ends an open frame, right behind a detection and across a reset) and fail on the frozen RTL (`tests/rcs_gate`, in the own tests with `ECO=1`). With them the ECO top's coverage is 100% of 1,014 lines and 552 branches, where the frozen cases alone left the threshold decode in `pfe_config` unreached (`signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`).
 - The four-state run and the ingress probe on the final routed netlists of both designs (release run 03), and on the ECO's RTL.
-- Back-to-back detections of every sector are taken at one every second cycle at `dsp_*`, as at the partition's `in_*` (interface, section Scatter): the north spine stations hold 13 words, with a margin of 4 over their round trip, derived in the specification (Taps and idle) from `tests/station_margin`, which fails when a partition keeps fewer than two words in its input FIFO at a take (it fails at a north margin of 3). The top bench's `rate` run times 512 detections of each sector and failed on the old RTL for sectors 1 and 2 (`runs/kilifi_pfe-09-scatter-rate.rst`). The new top's layout and sign-off are open (below).
+- Back-to-back detections of every sector are taken at one every second cycle at `dsp_*`, as at the partition's `in_*` (interface, section Scatter): the north spine stations hold 13 words, with a margin of 4 over their round trip, derived in the specification (Taps and idle) from `tests/station_margin`, which fails when a partition keeps fewer than two words in its input FIFO at a take (it fails at a north margin of 3). The top bench's `rate` run times 512 detections of each sector and failed on the old RTL for sectors 1 and 2 (`runs/kilifi_pfe-09-scatter-rate.rst`). The new top was laid out in end-to-end run 03 (`runs/signoff-e2e-03.rst`); its sign-off is open (below).
 - The interface and the specification say what was left to guess: reserved bits of a configuration word and of a START sector word, that a partition needs no clock edge before the one that transfers its first word after its clock stopped, the encode time of a pillar (bound by the two result entries, 9.5, 8.5 and 7.5 cycles a one-point pillar at C = 2, 3 and 4, measured in simulation of the partition at each C; the bank fetch is hidden), and the encode time of a full partition with its pillars spread or packed.
 
 ## Open
 
-Release 1.1 (spares and the metal-only rounding ECO) is open:
+- The station fix's top misses setup (end-to-end run 03, commit `5875280`): sign-off's `timing` at SS in `func` found -29.8 ps from `npu_ready` to `u_merge.skid_data[129]` and four more skid bits, and flat timing -36.3 ps on the same path. Cause, found from the three databases of the top: each repair round's `repair_design` split the 67-load net behind `npu_ready`'s XNOR2 with a slew buffer (`load_slew9331` in the first round, `load_slew9349` in the second), which put about 40 ps more on the path each time, and each round's timing repair then judged the new nets without parasitics (`EST-0027`, wire-load models) and found no setup violation (`RSZ-0098`). The path had +10.8 ps before the first round, -7.3 ps before the second and -29.8 ps after it. The reference pin of the port budgets is not the cause: read with both corners as the round reads them, the constraints choose sign-off's pin (`u_station_2.u_fifo.storage[3][61]`, clocked 88 ps after the merge) and give the same -29.8 ps (a probe outside the project). The two hold buffers in front of the path (`hold4943`, `hold4944`, 67 ps) serve the hold of `npu_ready`'s other loads (`u_merge.npu_data`, +11.0 ps at FF). What is left for the station fix is a round whose setup repair sees the nets that its own slew repair made, on the routed top, and then one clean `make signoff` that ends; the partition, the RCS-gate partition and the top's build already pass in it. End-to-end run 02's top (with spares) had +43.7 ps on the same check.
+- The top's first detailed-routing pass starts from about 11,000 markers since the station fix (11,334 in end-to-end run 03 without spares, 12,153 in run 02 with them, 633 in release run 03), mostly end-of-line keep-out, shorts and spacing on M2 and M3, so its detailed routing takes 58 minutes against about 25. Global routing has no overflow (M3 at 35%). Where the markers sit was not examined.
+- `runs/signoff.csv`, which sign-off's `record` check compares with, holds end-to-end run 03's partition figures (release 1.0's again), the top's from the sign-off started by hand on end-to-end run 02's top (with spares), and the ECO levels' from the end-to-end run before release 1.0; release run 03's lie within their tolerance.
 
-- The metal-only ECO's routing stage (`flow/eco/route_held.tcl`) routes a mock change clean of router markers with every other wire held, but sign-off's routing check then finds two or three corner spacing markers between new and held wires, which the router does not check against special wiring. With the real patch, the spares' output pins have no access point, since they had no net in the base route; the router's access step crashes on the held database, and run before the nets are held it moves every pin's access point, after which 6 Metal Spacing markers stayed. Routing with twice the spacing did not converge either. The stage now also runs the router's own check over the patch area and routes marked nets again around an obstruction, which was not yet run.
-- The top laid out again for the deeper north stations passed sign-off (SIGNOFF PASS, `record` written) and every own check that ran, but its sign-off and checks were started by hand on end-to-end run 02's top, because `make signoff` starts them only after the RCS-gate partition's lane, which took almost four hours, and the run could not end in its session. Idle power on the new top, the RCS-gate top and its sign-off, the ECO's own checks and the hand-off views have no result. One clean `make signoff` that ends is still needed. Detailed routing at both levels took about twice as long with spares as in release run 03, and the top's first pass had 12,153 markers against 633; the cause was not examined.
-- The RCS-gate ECO on the partition with spares fails sign-off's reroute goal (16,055 nets against at most 2,000), probably from its repair round's retry after DRT-1231 (not traced), and the ECO top stops because the ECO partition's abstract now differs from the frozen one in its implant-layer obstructions (`cmp` in `eco-top`). So the RCS-gate top has no build and no sign-off at the station fix.
-- Not yet run: the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; the lanes of the three designs in `make signoff`; the release 1.1 run.
-- `runs/signoff.csv` holds end-to-end run 02's figures for the partition with spares and the top of the station fix (the top's from the sign-off started by hand on that run's top); the ECO rows are still those of the end-to-end run before release 1.0.
+Release 1.1 (spares and the metal-only rounding ECO) is deferred, and what it left open stays open:
+
+- The metal-only ECO's routing stage (`flow/eco/route_held.tcl`) routes a mock change clean of router markers with every other wire held, but sign-off's routing check then finds two or three corner spacing markers between new and held wires, which the router does not check against special wiring. With the real patch, the spares' output pins have no access point, since they had no net in the base route; the router's access step crashes on the held database, and run before the nets are held it moves every pin's access point, after which 6 Metal Spacing markers stayed. Routing with twice the spacing did not converge either. The stage also runs the router's own check over the patch area and routes marked nets again around an obstruction, which was not yet run.
+- On the partition with spares (end-to-end run 02, commit `d56a928`), the RCS-gate ECO failed sign-off's reroute goal (16,055 nets against at most 2,000) after its repair round's retry at DRT-1231, whose cause was not traced, and the ECO top stopped because the ECO partition's abstract differs from the frozen one in its implant-layer obstructions (`cmp` in `eco-top`). Without spares neither happens (end-to-end run 03).
+- Not yet run: the metal-ECO partition and top and their sign-offs; the own steps on the metal design; `make handoff-metal`; lanes for the metal design in `make signoff`; the release 1.1 run.
 - The spare plan takes 2.9% of the partition's cells, above the 1 to 2% that spares usually take, because the rounding patch's connections stay within about 15 um only at a 15 um pitch (specification, Spare cells). A used spare flop stays off the scan chains.
 - No mutant of the default draw lands in the rounding logic; only a hand-made saturation fault was seen to fail the rounding cases. `tests/cases/metal` holds a metal copy of every frozen and RCS-gate case (2.2 MB), because the rounding changes almost every grid.
 
@@ -96,8 +99,7 @@ Release 1.0 is not blocked by any of these. Its known limits and weaknesses, eac
 - The cause of the 129 router markers inside the first repair round's session is not known. Most sit at the input pins of clock-tree buffers that the round did not change, on nets with a non-default rule; routed again in the round's own session they stay (release run 02, three passes), routed again in a session that loads the round's written database they clear in one pass (at 4, 8 and 10 threads, and in release run 03). The clean-up step is stricter than sign-off, whose routing check passes such a database.
 - The ECO top is the frozen top, byte for byte, with the ECO partition's views; it was not repaired, since nothing at the top needed it (hold +2.5 ps, release run 03). Its `[frozen]` comparison starts from the frozen top's DEF, since sign-off refuses a start database equal to the final one, and so does not keep the outline (a DEF gives the core as the span of the spine's rows); the placement check reports both areas.
 - The ECO top's mutant draw holds no mutant in the gate's own logic (the same 53 mutants with or without the gate's top cases), so its mutant figure does not measure those cases (`runs/kilifi_pfe_eco-01-bench.rst`). Thresholds are the same in every sector in the top cases, since the spine sends every configuration word to all four.
-- `runs/signoff.csv`, which sign-off's `record` check compares with, holds the end-to-end run's figures; release run 03's lie within its tolerance (top setup +12.8 ps against +10.8 ps recorded) and were not recorded over them.
-- The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. A round that extracts its own result and repairs again would need one round only.
+- The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. The second round has the same fault, which release 1.0's top survived and the station fix's top did not (Open). A round that extracts its own result and repairs again would need one round only.
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead. At the top, one control mutant survives (`u_encode_sequencer.lookup` in the condition of `free_pillar` in `u_sector_1`). It changes no output: `free_pillar` is read only with `free_enable`, in the cycle after a lookup, and the cycle before every lookup is its `lookup_start` on the same lane entry, which the mutant loads instead. The proof needs that relation between cycles and did not finish in its time.
 - The boundary receivers keep their hold buffers (1,561 at the top, 432 in the partition), because the top's 40 ps boundary hold allowance also applies to their scan inputs.
 - Sign-off's `antenna` (the kit has no antenna rules), `rebuilt` (no committed view listed) and `faults` (no project fault listed) are N/A at every level.
@@ -110,7 +112,7 @@ The project needs the machine's tools: `signoff` (the project's sign-off), OpenR
 | command | what it does |
 |---|---|
 | `make ci` | the test command: own checks, function sign-off at both levels, the model tests and benches of both ECOs' copies of the tree, partition and top flow through placement, placed, floorplan, early, SLVT and scan checks (`.ci/run` calls it) |
-| `make signoff` | both levels and the ECO from RTL to GDS with their repair rounds, the four sign-off runs and the own checks on the routed databases (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | both levels (without spares unless `SPARES=1`) and the ECO from RTL to GDS with their repair rounds, the four sign-off runs and the own checks on the routed databases (`SIGNOFF_FLAGS=--release` for a release) |
 | `make repair-sector views-sector` | the partition to GDS, its repair round and its hand-off views |
 | `make repair-top` | the top to GDS against those views, with its two repair rounds |
 | `make eco-sector eco-repair-sector eco-views-sector` | the RCS-gate ECO on the partition's routed database, its repair round and views |
@@ -123,7 +125,7 @@ The project needs the machine's tools: `signoff` (the project's sign-off), OpenR
 | `make pictures`, `make ir-maps` | the layout pictures and the top's drop maps in `runs/` |
 | `make -f tests/power/power.mk idle-power` | idle power from gate-level activity of the flat netlist |
 | `make fourstate-gates`, `make ingress-gates` | the four-state run and the ingress probe on the flat routed netlists (`SECTOR_NETLIST`, `TOP_NETLIST`); the `-reject` targets must fail |
-| `make metal-tree`, `make metal-sector metal-views-sector`, `make metal-top`, `make metal-changes`, `make handoff-metal` | the metal-only ECO: the rounding copy of the tree, the change on the RCS-gate partition's routed database, its views, the metal top, the report of spares used, nets rerouted and masks changed, and the hand-off views |
+| `make metal-tree`, `make metal-sector metal-views-sector`, `make metal-top`, `make metal-changes`, `make handoff-metal` | the metal-only ECO (deferred; outside `make signoff`): the rounding copy of the tree, the change on the RCS-gate partition's routed database, its views, the metal top, the report of spares used, nets rerouted and masks changed, and the hand-off views; every layout step needs a build with spares, `SPARES=1` on each make call from the start |
 | `signoff run signoff/pfe_sector.toml --only design,bench` | the partition testbench (likewise `signoff/kilifi_pfe.toml`; the ECO's configurations need `make eco-tree` first) |
 
 ## Layout of the repository
