@@ -46,4 +46,4 @@ e2e-02,top,signoff,+43.7,0,+5.1,0,0,6778,d56a928,SIGNOFF PASS 29 checks (started
 e2e-03,partition,signoff,+12.0,0,+10.0,0,0,4679,5875280,make signoff --record from a clean checkout without spares: SIGNOFF PASS 28 checks; figures equal release run 03; record written; 81 minutes to views (detailed route 33 minutes; CI beside it for 32)
 e2e-03,partition_eco,signoff,+6.5,0,+10.0,0,0,4785,5875280,SIGNOFF PASS 29 checks; 751 added 1 removed 16 resized 5 moved 1325 nets rerouted; repair round 37 cells without DRT-1231
 e2e-03,top,drt,+29.5,0,+9.1,0,0,,5875280,station fix without spares: global route without overflow; route clean after 11334/1191/644/10/0 markers (58 minutes); top built in 172 minutes with both rounds
-e2e-03,top,signoff,-29.8,,+5.2,0,,,5875280,sign-off timing (run still going): setup -29.8 ps SS func npu_ready to u_merge.skid_data; flat timing FAIL -36.3 ps; second round saw -7.31 ps but repaired no setup path; scan ingress fourstate pass
+e2e-03,top,signoff,-29.8,-510.1,+5.2,0,0,6726,5875280,SIGNOFF FAIL kilifi_pfe 28 passed failed slack: 25 endpoints npu_ready to u_merge.skid_data; flat timing FAIL -36.3 ps (ECO -39.9); each round's slew buffer on the path unseen by its setup repair (EST-0027): +10.8 -7.3 -29.8 ps; IR 1.93%; clock slew 59.2 ps TT; scan ingress fourstate pass

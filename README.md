@@ -6,7 +6,7 @@ Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes 
 
 **Release 1.0 is commit `00b0ee1`.** Release run 03 (record `runs/signoff-release-03.rst`) ran `SIGNOFF_FLAGS=--release make signoff` from a clean checkout of that commit, with nothing started by hand, and ended with SIGNOFF PASS for all four sign-off runs, each with `--release` and with its `lock` and `record` checks passed: `pfe_sector` (29 checks), `kilifi_pfe` (30), the RCS-gate ECO partition `pfe_sector_eco` (30) and the ECO top `kilifi_pfe_eco` (31). Every own step of the run passed on the final routed databases of both designs: scan shift, floorplan check, four-state run, ingress probe, flat timing in `func`, `shift` and `capture`, idle power, hold-buffer census, SLVT share, placement checks, the ECO's change list and the hand-off views. It took 4 h 50 min on 15 cores.
 
-**The station fix, commit `5875280`.** End-to-end run 03 (record `runs/signoff-e2e-03.rst`) ran `SIGNOFF_FLAGS=--record make signoff` from a clean checkout of that commit, with `build/` empty and nothing started by hand, at the script's pinned thread counts. It did not sign the station fix off. The partition (SIGNOFF PASS, 28 checks, every figure equal to release run 03's) and the RCS-gate partition (SIGNOFF PASS, 29 checks, 1,325 nets rerouted, goals met) passed, with their scan and floorplan checks, and the top routed clean with both repair rounds (172 minutes). The top's sign-off then found setup at SS in `func` 29.8 ps short on paths from `npu_ready` into the egress merge's skid register (`u_merge.skid_data[129]` and four more; hold +5.2 ps at FF, every other mode and corner met), and flat timing found the same path at -36.3 ps (FAIL). The RCS-gate top is that top byte for byte, with the same miss. The top's own scan shift, four-state run and ingress probe (8, 9, 9, 8 cycles) passed on its routed database and netlists. The run's sign-off of both tops was still in its DRC, and its later steps were still running, when this was written; their results are not in this commit. The cause, each repair round's own slew buffers on that path, and what it needs are under Open.
+**The station fix, commit `5875280`.** End-to-end run 03 (record `runs/signoff-e2e-03.rst`) ran `SIGNOFF_FLAGS=--record make signoff` from a clean checkout of that commit, with `build/` empty and nothing started by hand, at the script's pinned thread counts. It did not sign the station fix off. The partition (SIGNOFF PASS, 28 checks, every figure equal to release run 03's) and the RCS-gate partition (SIGNOFF PASS, 29 checks, 1,325 nets rerouted, goals met) passed, with their scan and floorplan checks, and the top routed clean with both repair rounds (172 minutes). The top's sign-off then ended `SIGNOFF FAIL kilifi_pfe (not signed off): 28 passed; failed: slack`: setup at SS in `func` 29.8 ps short on 25 endpoints, paths from `npu_ready` into the egress merge's skid register (`u_merge.skid_data[129]` and others; hold +5.2 ps at FF, every other check passed, DRC clean, IR 1.93%, clock slew 59.2 ps at TT against 60 ps, rate run 1,013, 1,009, 1,009 and 1,013 cycles), and flat timing found the same path at -36.3 ps (-39.9 ps with the RCS-gate partition). The RCS-gate top is that top byte for byte, with the same miss. The top's own scan shift, four-state run and ingress probe (8, 9, 9, 8 cycles), and the ECO's, passed on the routed databases and netlists. The RCS-gate top's sign-off was still in its DRC, and the later steps still running, when this was written; their results are not in this commit, and the failing top's figures that its `record` check wrote were not committed. The cause, each repair round's own slew buffers on that path, and what it needs are under Open.
 
 **Release 1.1 (spare cells and the metal-only rounding ECO) is deferred.** Its parts stay in the tree, outside `make signoff` and outside CI's layout steps: the spare stage of both levels, which the flow runs only with `SPARES=1` (the default build holds no spares, so the partition is release 1.0's); the spare rules of the own checks, which require the planned clusters only with `SPARES=1`, and the detects cases that break spares, which run only then; the metal-only ECO's binding, routing and report stages (`flow/eco/metal.mk`, `flow/eco/metal_patch.tcl`, `flow/eco/route_held.tcl`, `scripts/metal_changes.py`); and the configurations of both metal designs. The spare base was last built, with spares by default, and signed off at commit `d56a928` (end-to-end run 02, `runs/signoff-e2e-02.rst`; at this commit that build needs `SPARES=1`); the metal-only ECO's binding and routing stages last ran at commit `e15c037` (`runs/pfe_sector_metal-01-route.rst`) and do not yet route the real patch clean. CI still applies the rounding patch set in `eco/metal/` and runs its model tests, benches and own tests (`make metal-tree`, `METAL=1 tests/run_all.sh`). What ran of release 1.1 before it was deferred:
 
