@@ -10,8 +10,12 @@ proc fail {reason} {
     exit 1
 }
 
+# Figures have one decimal. A slack is rounded down, so that a miss under 0.05 ps is not
+# written as -0.0, which the pass test would take for zero (the RCS-gate top of top run 10).
 proc figure {name value} {
-    if {![string is integer -strict $value]} {
+    if {[string match *slack* $name]} {
+        set value [format %.1f [expr {floor($value * 10.0 + 1e-9) / 10.0}]]
+    } elseif {![string is integer -strict $value]} {
         set value [format %.1f $value]
     }
     puts $::figures "FIGURE $name $value"

@@ -99,10 +99,10 @@ final-top: route-top-final
 	$(TOP_FINAL_FLOW) finish
 
 # Repair rounds on the routed top, as for the partition, each followed by the final report and
-# merged GDS of its variant. The first round's timing repair sees the nets that its own
-# repair_design buffers only as estimates: on top run 08 a load-splitting buffer on the fanout of
-# npu_ready looked 23 ps early and was 10 ps late once routed. A second round on the extracted
-# parasitics of the first one's result sees such paths as sign-off does. The second round's
+# merged GDS of its variant. A round judges the nets that it makes itself (slew and hold buffers)
+# without wire until they are routed, so it keeps its slew repair off setup-critical paths and its
+# setup repair to sizing and swaps (repair.mk). A second round on the extracted parasitics of the
+# first one's result sees the first round's new nets as sign-off does. The second round's
 # variant, repair, is the top's final database.
 include flow/kilifi_pfe/repair.mk
 TOP_REPAIR1_RESULTS := $(TOP_FINAL_BUILD)/results/asap7/kilifi_pfe/repair_1

@@ -50,14 +50,66 @@ foreach pin_name $::env(REPAIR_HOLD_PINS) {
 }
 utl::info FLW 780 "Inserted $index listed hold buffers."
 
-# Repaired nets have no parasitics of their own until rerouted, so the margins cover the
-# estimate (EST-0027 warnings are expected).
+# A net that the round makes or splits has no extracted parasitics until it is rerouted: the
+# timing repair below judges it by wire-load models (EST-0027), that is with no wire at all.
+# On end-to-end run 03's top each round's slew repair put a BUFx16f on the 80-load net that
+# npu_ready's XNOR2 drives to the merge's skid register; the timing repair passed the split nets,
+# and once routed each split cost about 20 ps, which took those paths from +10.8 ps to -29.8 ps.
+# Placement and global-route estimates of such a net miss most of its routed resistance too.
+# REPAIR_DESIGN_HOLD_SLACK (ps) therefore keeps the slew repair off every net on the worst path
+# to each endpoint whose setup slack is below it, unless a pin of the net reaches
+# REPAIR_DESIGN_HOLD_SLEW (ps, the cells' max_transition), a miss that sign-off would see too.
+# REPAIR_SETUP_MOVES limits the timing repair to moves that keep every net as routed (sizing,
+# Vt swap, pin swap), so that each move is judged on extracted parasitics.
+set held_nets {}
+if {[info exists ::env(REPAIR_DESIGN_HOLD_SLACK)] && $::env(REPAIR_DESIGN_HOLD_SLACK) ne ""} {
+    set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::env(REPAIR_DESIGN_HOLD_SLACK)]
+    set held {}
+    set over 0
+    foreach path_end $paths {
+        foreach pin [[$path_end path] pins] {
+            # The query gives no net for a top-level port: its net has the port's name.
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net eq "NULL" && [get_ports -quiet [get_full_name $pin]] ne ""} {
+                set net [get_nets -quiet [get_full_name $pin]]
+            }
+            if {$net in {"" NULL} || [dict exists $held [get_full_name $net]]} {
+                continue
+            }
+            set worst 0.0
+            foreach net_pin [get_pins -quiet -of_objects $net] {
+                set worst [expr {max($worst, [get_property $net_pin slew_max])}]
+            }
+            if {$worst >= $::env(REPAIR_DESIGN_HOLD_SLEW)} {
+                incr over
+                continue
+            }
+            dict set held [get_full_name $net] $net
+        }
+    }
+    set held_nets [dict values $held]
+    if {[llength $held_nets]} {
+        set_dont_touch $held_nets
+    }
+    utl::info FLW 789 "Slew repair holds off [llength $held_nets] nets on the worst paths of\
+        [llength $paths] endpoints below $::env(REPAIR_DESIGN_HOLD_SLACK) ps of setup slack;\
+        $over such nets reach $::env(REPAIR_DESIGN_HOLD_SLEW) ps and stay open to it."
+}
 if {[info exists ::env(MAX_WIRE_LENGTH_UM)]} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH_UM)
 } else {
     repair_design -slew_margin $::env(SLEW_MARGIN)
 }
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+if {[llength $held_nets]} {
+    unset_dont_touch $held_nets
+}
+if {[info exists ::env(REPAIR_SETUP_MOVES)] && $::env(REPAIR_SETUP_MOVES) ne ""} {
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose \
+        -sequence $::env(REPAIR_SETUP_MOVES)
+} else {
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_SLACK_MARGIN) -verbose
 
 # A register far from its leaf buffer gets a slow clock edge (top run 08: 69 ps at TT, 93 um
