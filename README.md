@@ -1,12 +1,14 @@
 # Kilifi-PFE
 
-Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The partition's RTL is frozen, and the RCS-gate change is made on the frozen partition's routed database as an ECO. Since release 1.0 the top's RTL has changed once: the spine stations in front of the north partitions hold 13 words instead of 10, so that every sector takes back-to-back detections at one every second cycle at `dsp_*`, as the interface asks (`runs/kilifi_pfe-09-scatter-rate.rst`). The top was laid out again for it in end-to-end run 03 (commit `5875280`, `runs/signoff-e2e-03.rst`), where it misses setup by 29.8 ps on `npu_ready`'s paths, so the station fix is not yet signed off.
+Kilifi-PFE is the point-cloud feature encoder of an imaging radar SoC. It takes the detection stream of the radar DSP, scatters each detection into a pillar of a bird's-eye grid, and streams a grid of 16 INT8 features per cell to the NPU after every frame. It is built in ASAP7 at 1.064 GHz (940 ps) as a top level, `kilifi_pfe`, whose north-south spine holds the stream logic, around four copies of the hardened partition `pfe_sector`, one per azimuth sector, each with 11 SRAM macros. The partition's RTL is frozen, and the RCS-gate change is made on the frozen partition's routed database as an ECO. Since release 1.0 the top's RTL has changed once: the spine stations in front of the north partitions hold 13 words instead of 10, so that every sector takes back-to-back detections at one every second cycle at `dsp_*`, as the interface asks (`runs/kilifi_pfe-09-scatter-rate.rst`). The top was laid out again for it in end-to-end run 03 (commit `5875280`, `runs/signoff-e2e-03.rst`), where it missed setup by 29.8 ps on `npu_ready`'s paths. Since commit `5744467` the top's repair rounds keep their slew repair off setup-critical nets; top run 11 ran those rounds on run 03's routed top and signed both tops off (`runs/kilifi_pfe-10-repair-rounds.rst`). The station fix still waits for one clean `make signoff` at the current commit.
 
 ![Routed top kilifi_pfe of the station fix (end-to-end run 03, after its second repair round): the four partitions with their macros, the spine's cells by unit and the port edges](runs/kilifi_pfe-layout.png)
 
 **Release 1.0 is commit `00b0ee1`.** Release run 03 (record `runs/signoff-release-03.rst`) ran `SIGNOFF_FLAGS=--release make signoff` from a clean checkout of that commit, with nothing started by hand, and ended with SIGNOFF PASS for all four sign-off runs, each with `--release` and with its `lock` and `record` checks passed: `pfe_sector` (29 checks), `kilifi_pfe` (30), the RCS-gate ECO partition `pfe_sector_eco` (30) and the ECO top `kilifi_pfe_eco` (31). Every own step of the run passed on the final routed databases of both designs: scan shift, floorplan check, four-state run, ingress probe, flat timing in `func`, `shift` and `capture`, idle power, hold-buffer census, SLVT share, placement checks, the ECO's change list and the hand-off views. It took 4 h 50 min on 15 cores.
 
-**The station fix, commit `5875280`.** End-to-end run 03 (record `runs/signoff-e2e-03.rst`) ran `SIGNOFF_FLAGS=--record make signoff` from a clean checkout of that commit, with `build/` empty and nothing started by hand, at the script's pinned thread counts. It did not sign the station fix off. The partition (SIGNOFF PASS, 28 checks, every figure equal to release run 03's) and the RCS-gate partition (SIGNOFF PASS, 29 checks, 1,325 nets rerouted, goals met) passed, with their scan and floorplan checks, and the top routed clean with both repair rounds (172 minutes). The top's sign-off then ended `SIGNOFF FAIL kilifi_pfe (not signed off): 28 passed; failed: slack`: setup at SS in `func` 29.8 ps short on 25 endpoints, paths from `npu_ready` into the egress merge's skid register (`u_merge.skid_data[129]` and others; hold +5.2 ps at FF, every other check passed, DRC clean, IR 1.93%, clock slew 59.2 ps at TT against 60 ps, rate run 1,013, 1,009, 1,009 and 1,013 cycles), and flat timing found the same path at -36.3 ps (-39.9 ps with the RCS-gate partition). The RCS-gate top is that top byte for byte, with the same miss. The top's own scan shift, four-state run and ingress probe (8, 9, 9, 8 cycles), and the ECO's, passed on the routed databases and netlists. The RCS-gate top's sign-off was still in its DRC, and the later steps still running, when this was written; their results are not in this commit, and the failing top's figures that its `record` check wrote were not committed. The cause, each repair round's own slew buffers on that path, and what it needs are under Open.
+**The station fix, commit `5875280`.** End-to-end run 03 (record `runs/signoff-e2e-03.rst`) ran `SIGNOFF_FLAGS=--record make signoff` from a clean checkout of that commit, with `build/` empty and nothing started by hand, at the script's pinned thread counts. It did not sign the station fix off. The partition (SIGNOFF PASS, 28 checks, every figure equal to release run 03's) and the RCS-gate partition (SIGNOFF PASS, 29 checks, 1,325 nets rerouted, goals met) passed, with their scan and floorplan checks, and the top routed clean with both repair rounds (172 minutes). The top's sign-off then ended `SIGNOFF FAIL kilifi_pfe (not signed off): 28 passed; failed: slack`: setup at SS in `func` 29.8 ps short on 25 endpoints, paths from `npu_ready` into the egress merge's skid register (`u_merge.skid_data[129]` and others; hold +5.2 ps at FF, every other check passed, DRC clean, IR 1.93%, clock slew 59.2 ps at TT against 60 ps, rate run 1,013, 1,009, 1,009 and 1,013 cycles), and flat timing found the same path at -36.3 ps (-39.9 ps with the RCS-gate partition). The RCS-gate top is that top byte for byte, with the same miss. Each repair round's own slew buffers on that path caused it: the round's setup repair judged them without their wires.
+
+**The repair rounds, commit `5744467`.** The top's repair rounds now leave the nets on paths with less than 40 ps of setup slack to the setup repair, which only swaps Vt, sizes up and swaps pins, at a 20 ps margin; the partition's rounds are unchanged. Top runs 10 (at a 10 ps margin) and 11 (20 ps) repeated only the top's two rounds on end-to-end run 03's routed top, in work areas of their own with that run's partition views, and then the tail of `make signoff` (`SIGNOFF_ALL_FROM=checks scripts/signoff_all.sh`, `--record`). Top run 11 ended `SIGNOFF PASS kilifi_pfe` (29 checks): setup +25.0 ps at SS, hold +5.2 ps at FF, DRC clean, IR 1.93% (estimate), clock slew 59.2 ps at TT against 60 ps; flat timing +12.0 ps setup and +5.1 ps hold in every mode, +6.5 ps and +5.1 ps with the RCS-gate partition; scan shift, four-state run and ingress probe (8, 9, 9, 8 cycles) passed for both designs. The RCS-gate top ended `SIGNOFF PASS kilifi_pfe_eco` (30 checks, +25.0 ps, +5.2 ps); idle power (2.79%, estimate), the hold census and the SLVT share (4.0% at the top) passed, and the placement checks, hand-off views and own tests were still running at this commit. Run 10 signed the top off at +10.4 ps, but the RCS-gate design's flat timing missed by under 0.05 ps, which the flat check passed as -0.0 ps; the check now rounds slacks down and fails on that database. These are trials, not the clean `make signoff` that the station fix needs.
 
 **Release 1.1 (spare cells and the metal-only rounding ECO) is deferred.** Its parts stay in the tree, outside `make signoff` and outside CI's layout steps: the spare stage of both levels, which the flow runs only with `SPARES=1` (the default build holds no spares, so the partition is release 1.0's); the spare rules of the own checks, which require the planned clusters only with `SPARES=1`, and the detects cases that break spares, which run only then; the metal-only ECO's binding, routing and report stages (`flow/eco/metal.mk`, `flow/eco/metal_patch.tcl`, `flow/eco/route_held.tcl`, `scripts/metal_changes.py`); and the configurations of both metal designs. The spare base was last built, with spares by default, and signed off at commit `d56a928` (end-to-end run 02, `runs/signoff-e2e-02.rst`; at this commit that build needs `SPARES=1`); the metal-only ECO's binding and routing stages last ran at commit `e15c037` (`runs/pfe_sector_metal-01-route.rst`) and do not yet route the real patch clean. CI still applies the rounding patch set in `eco/metal/` and runs its model tests, benches and own tests (`make metal-tree`, `METAL=1 tests/run_all.sh`). What ran of release 1.1 before it was deferred:
 
@@ -58,7 +60,7 @@ Every figure is from release run 03 (commit `00b0ee1`) unless its row names anot
 | testbench mutants | 26 of 30, 14 of 20 control | partition 90% and 100%, top 100% and 95% | sign-off `mutants`, release run 03 |
 | coverage | 90% lines and branches | 100% at both levels | sign-off `coverage`, release run 03 |
 | RCS-gate ECO changes | goals in its configuration | 751 cells added, 1 removed, 16 resized, 5 moved, 1,325 nets rerouted | `[frozen]` of the ECO partition's sign-off, release run 03; by unit in `runs/pfe_sector_eco-01.rst` |
-| CI | about 20 minutes | 17 passed in 31.4 minutes at commit `5875280` (spares only with `SPARES=1`), beside the partition build of end-to-end run 03 on 8 threads; 17 passed in 37.7 minutes at commit `d56a928` (the station fix and the rate run), beside the partition build of end-to-end run 02 on 8 threads; 17 passed in 24.7 minutes at commit `e15c037` (release 1.1 in progress, with the metal copy's function step), on a machine shared with the RCS-gate ECO's and the top's builds; 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
+| CI | about 20 minutes | 17 passed in 27.2 minutes at commit `5744467` (the top's repair rounds), beside top run 11's first round on 8 threads; 17 passed in 31.4 minutes at commit `5875280` (spares only with `SPARES=1`), beside the partition build of end-to-end run 03 on 8 threads; 17 passed in 37.7 minutes at commit `d56a928` (the station fix and the rate run), beside the partition build of end-to-end run 02 on 8 threads; 17 passed in 24.7 minutes at commit `e15c037` (release 1.1 in progress, with the metal copy's function step), on a machine shared with the RCS-gate ECO's and the top's builds; 16 passed in 17.5 minutes at commit `00b0ee1`, on 7 cores beside the partition's build in release run 03; 16 passed in 18.8 minutes at `e3552a6` (records and README only after `00b0ee1`), on an idle machine | `.ci/run` on a clean clone with an empty HOME |
 
 C (matrix channels per cycle) is 2. The specification's Size section breaks the top's cells down by unit: 41,685 at synthesis since the station fix (commit `d56a928`), 39,307 in release 1.0.
 
@@ -77,14 +79,14 @@ C (matrix channels per cycle) is 2. The specification's Size section breaks the 
 - CI runs its independent steps side by side, and also makes the ECO's copy of the tree and runs its model tests and its partition and top benches.
 - Two top-level cases of the RCS gate, generated with the patched model, run in the ECO top's sign-off bench (`rcs_gate`, and `rcs_gate_order` for threshold words right after START, right after END, behind a START that ends an open frame, right behind a detection and across a reset) and fail on the frozen RTL (`tests/rcs_gate`, in the own tests with `ECO=1`). With them the ECO top's coverage is 100% of 1,014 lines and 552 branches, where the frozen cases alone left the threshold decode in `pfe_config` unreached (`signoff run signoff/kilifi_pfe_eco.toml --only design,bench,coverage,mutants`).
 - The four-state run and the ingress probe on the final routed netlists of both designs (release run 03), and on the ECO's RTL.
-- Back-to-back detections of every sector are taken at one every second cycle at `dsp_*`, as at the partition's `in_*` (interface, section Scatter): the north spine stations hold 13 words, with a margin of 4 over their round trip, derived in the specification (Taps and idle) from `tests/station_margin`, which fails when a partition keeps fewer than two words in its input FIFO at a take (it fails at a north margin of 3). The top bench's `rate` run times 512 detections of each sector and failed on the old RTL for sectors 1 and 2 (`runs/kilifi_pfe-09-scatter-rate.rst`). The new top was laid out in end-to-end run 03 (`runs/signoff-e2e-03.rst`); its sign-off is open (below).
+- Back-to-back detections of every sector are taken at one every second cycle at `dsp_*`, as at the partition's `in_*` (interface, section Scatter): the north spine stations hold 13 words, with a margin of 4 over their round trip, derived in the specification (Taps and idle) from `tests/station_margin`, which fails when a partition keeps fewer than two words in its input FIFO at a take (it fails at a north margin of 3). The top bench's `rate` run times 512 detections of each sector and failed on the old RTL for sectors 1 and 2 (`runs/kilifi_pfe-09-scatter-rate.rst`). The new top was laid out in end-to-end run 03 (`runs/signoff-e2e-03.rst`) and signed off in the trials of top runs 10 and 11; its clean `make signoff` is open (below).
 - The interface and the specification say what was left to guess: reserved bits of a configuration word and of a START sector word, that a partition needs no clock edge before the one that transfers its first word after its clock stopped, the encode time of a pillar (bound by the two result entries, 9.5, 8.5 and 7.5 cycles a one-point pillar at C = 2, 3 and 4, measured in simulation of the partition at each C; the bank fetch is hidden), and the encode time of a full partition with its pillars spread or packed.
 
 ## Open
 
-- The station fix's top misses setup (end-to-end run 03, commit `5875280`): sign-off's `timing` at SS in `func` found -29.8 ps from `npu_ready` to `u_merge.skid_data[129]` and four more skid bits, and flat timing -36.3 ps on the same path. Cause, found from the three databases of the top: each repair round's `repair_design` split the 67-load net behind `npu_ready`'s XNOR2 with a slew buffer (`load_slew9331` in the first round, `load_slew9349` in the second), which put about 40 ps more on the path each time, and each round's timing repair then judged the new nets without parasitics (`EST-0027`, wire-load models) and found no setup violation (`RSZ-0098`). The path had +10.8 ps before the first round, -7.3 ps before the second and -29.8 ps after it. The reference pin of the port budgets is not the cause: read with both corners as the round reads them, the constraints choose sign-off's pin (`u_station_2.u_fifo.storage[3][61]`, clocked 88 ps after the merge) and give the same -29.8 ps (a probe outside the project). The two hold buffers in front of the path (`hold4943`, `hold4944`, 67 ps) serve the hold of `npu_ready`'s other loads (`u_merge.npu_data`, +11.0 ps at FF). What is left for the station fix is a round whose setup repair sees the nets that its own slew repair made, on the routed top, and then one clean `make signoff` that ends; the partition, the RCS-gate partition and the top's build already pass in it. End-to-end run 02's top (with spares) had +43.7 ps on the same check.
-- The top's first detailed-routing pass starts from about 11,000 markers since the station fix (11,334 in end-to-end run 03 without spares, 12,153 in run 02 with them, 633 in release run 03), mostly end-of-line keep-out, shorts and spacing on M2 and M3, so its detailed routing takes 58 minutes against about 25. Global routing has no overflow (M3 at 35%). Where the markers sit was not examined.
-- `runs/signoff.csv`, which sign-off's `record` check compares with, holds end-to-end run 03's partition figures (release 1.0's again), the top's from the sign-off started by hand on end-to-end run 02's top (with spares), and the ECO levels' from the end-to-end run before release 1.0; release run 03's lie within their tolerance.
+- The station fix is signed off only by trials (top runs 10 and 11) that repeated the top's repair rounds on end-to-end run 03's routed top. One clean `make signoff` at commit `5744467` or later, ending with both tops signed off and every own check passing, has not run; the README's target table, the run table and the specification's Size section follow release 1.0 until it has. It takes about five hours (end-to-end run 03: partition 81 minutes with CI beside it, top 172 minutes, the top's sign-off 56 minutes, the RCS-gate top's sign-off over an hour beside it).
+- The top's first detailed-routing pass starts from about 11,000 markers since the station fix (11,334 in end-to-end run 03 without spares, 12,153 in run 02 with them, 633 in release run 03), mostly end-of-line keep-out, shorts and spacing on M2 and M3, so its detailed routing takes 58 minutes against about 25. Global routing has no overflow (M3 at 35%). The markers are spread evenly over the spine (x 180 to 218 um; every 20 um of its height holds 620 to 900), not in one spot: a run of that first pass alone on end-to-end run 03's global-route database, with a marker report (6 threads), gave the same 11,334. Their cause is not known.
+- `runs/signoff.csv`, which sign-off's `record` check compares with, holds end-to-end run 03's partition figures (release 1.0's again), the top's and the RCS-gate top's from top run 11's sign-offs (`--record`), and the RCS-gate partition's from the end-to-end run before release 1.0, within whose tolerance release run 03's lie.
 
 Release 1.1 (spares and the metal-only rounding ECO) is deferred, and what it left open stays open:
 
@@ -99,7 +101,7 @@ Release 1.0 is not blocked by any of these. Its known limits and weaknesses, eac
 - The cause of the 129 router markers inside the first repair round's session is not known. Most sit at the input pins of clock-tree buffers that the round did not change, on nets with a non-default rule; routed again in the round's own session they stay (release run 02, three passes), routed again in a session that loads the round's written database they clear in one pass (at 4, 8 and 10 threads, and in release run 03). The clean-up step is stricter than sign-off, whose routing check passes such a database.
 - The ECO top is the frozen top, byte for byte, with the ECO partition's views; it was not repaired, since nothing at the top needed it (hold +2.5 ps, release run 03). Its `[frozen]` comparison starts from the frozen top's DEF, since sign-off refuses a start database equal to the final one, and so does not keep the outline (a DEF gives the core as the span of the spine's rows); the placement check reports both areas.
 - The ECO top's mutant draw holds no mutant in the gate's own logic (the same 53 mutants with or without the gate's top cases), so its mutant figure does not measure those cases (`runs/kilifi_pfe_eco-01-bench.rst`). Thresholds are the same in every sector in the top cases, since the spine sends every configuration word to all four.
-- The first repair round's timing repair sees the nets that its own `repair_design` buffers as estimates, hence the second round. The second round has the same fault, which release 1.0's top survived and the station fix's top did not (Open). A round that extracts its own result and repairs again would need one round only.
+- A repair round cannot judge a net that it makes until the net is routed: on `npu_ready`'s 80-load net the placement and global-route estimates missed about half of the routed wire's delay (`runs/kilifi_pfe-10-repair-rounds.rst`). So the top's rounds keep their slew repair off nets on paths with less than 40 ps of setup slack, unless a pin reaches 320 ps, and repair setup only by Vt swaps, sizing and pin swaps; the second round re-reads the first round's new nets extracted. A setup miss that only a new buffer on such a path could mend is left for sign-off to find. Held nets keep their slew: the worst was 299 ps at SS in top run 10 and 251.6 ps in top run 11 (limit 320 ps).
 - Surviving partition mutants: a pillar-table write-data bit (bits 31:24 of that word are never read), a scatter point bit (Doppler bit 2, which the encode's divide by 16 drops) and the encode sequencer's `issue_last` (it only delays a fetch by one cycle, which the specification leaves free). No test at the ports can tell them apart; they are listed here instead. At the top, one control mutant survives (`u_encode_sequencer.lookup` in the condition of `free_pillar` in `u_sector_1`). It changes no output: `free_pillar` is read only with `free_enable`, in the cycle after a lookup, and the cycle before every lookup is its `lookup_start` on the same lane entry, which the mutant loads instead. The proof needs that relation between cycles and did not finish in its time.
 - The boundary receivers keep their hold buffers (1,561 at the top, 432 in the partition), because the top's 40 ps boundary hold allowance also applies to their scan inputs.
 - Sign-off's `antenna` (the kit has no antenna rules), `rebuilt` (no committed view listed) and `faults` (no project fault listed) are N/A at every level.
