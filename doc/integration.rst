@@ -19,7 +19,7 @@ instance        sector  place                orientation  lower left (um)
 ``u_sector_3``  3       south-west           MY           1.080, 10.800
 ==============  ======  ===================  ===========  ====================
 
-The positions are those that the top's floorplan script computed in end-to-end runs 02 and 03. The script derives them from the partition's LEF, the channel settings and the spine's width, which follows the top's cell area, so they move if the outline or the spine's logic changes. In that run the spine was 36.720 um wide (x 181.440 to 218.160), the channel along the south edge 9.72 um and the channel between the north and south pairs 6.75 um. The script fails if either channel exceeds 10 um. Sector n holds the azimuth bins whose top two bits equal n (specification, section Levels).
+The positions are those that the top's floorplan script computed in end-to-end runs 02, 03 and 04. The script derives them from the partition's LEF, the channel settings and the spine's width, which follows the top's cell area, so they move if the outline or the spine's logic changes. In those runs the spine was 36.720 um wide (x 181.440 to 218.160), the channel along the south edge 9.72 um and the channel between the north and south pairs 6.75 um. The script fails if either channel exceeds 10 um. Sector n holds the azimuth bins whose top two bits equal n (specification, section Levels).
 
 Pins
 ----
@@ -98,21 +98,21 @@ There is one clock, ``clk``, at the top's south edge. Each partition's ``clk`` i
 =========================================================  ======  ======  ======  ==============================================
 figure                                                     SS      TT      FF      source
 =========================================================  ======  ======  ======  ==============================================
-partition: mean clock arrival at its port registers        241 ps  181 ps  147 ps  release run 03, sign-off
-top: mean clock arrival at port registers, from ``clk``    581 ps  434 ps  354 ps  release run 03, sign-off
+partition: mean clock arrival at its port registers        241 ps  181 ps  147 ps  end-to-end run 04, sign-off
+top: mean clock arrival at port registers, from ``clk``    565 ps  420 ps  341 ps  end-to-end run 04, sign-off
 =========================================================  ======  ======  ======  ==============================================
 
 The partition figures are also given in the specification, section Timing budgets. Whoever rebuilds the partition must keep its insertion delay near them or rebuild the top's tree, since the top delays each tap's output to place the partition's port registers near the spine stations that talk to them.
 
-The boundary has a skew budget of 40 ps at FF (specification, section Timing budgets). Each side's constraints assume that the other side's clock may be 40 ps late. In the partition's SDC that is the minimum input delay of -8 ps and the minimum output delay of -40 ps, and in the top's SDC a hold uncertainty of 50 ps (10 ps plus 40 ps) on the partition ``clk`` pins and on the spine registers that capture partition outputs. In release run 03 the flat timing gave these skews at FF from the spine to each partition's port registers, with the worst boundary hold slack beside them:
+The boundary has a skew budget of 40 ps at FF (specification, section Timing budgets). Each side's constraints assume that the other side's clock may be 40 ps late. In the partition's SDC that is the minimum input delay of -8 ps and the minimum output delay of -40 ps, and in the top's SDC a hold uncertainty of 50 ps (10 ps plus 40 ps) on the partition ``clk`` pins and on the spine registers that capture partition outputs. In end-to-end run 04 the flat timing gave these skews at FF from the spine to each partition's port registers, with the worst boundary hold slack beside them:
 
 ==============  =============  ==================
 instance        skew at FF     worst hold in
 ==============  =============  ==================
-``u_sector_0``  35.6 ps        56.9 ps
-``u_sector_1``  17.8 ps        46.8 ps
-``u_sector_2``  23.0 ps        52.0 ps
-``u_sector_3``  27.9 ps        45.0 ps
+``u_sector_0``  26.8 ps        53.0 ps
+``u_sector_1``  26.1 ps        51.7 ps
+``u_sector_2``  21.1 ps        47.0 ps
+``u_sector_3``  9.5 ps         68.3 ps
 ==============  =============  ==================
 
 Every skew is within the 40 ps budget, though above the 15 ps aim in three partitions.
@@ -120,7 +120,7 @@ Every skew is within the 40 ps budget, though above the 15 ps aim in three parti
 Final-run figures
 ~~~~~~~~~~~~~~~~~
 
-From release run 03 (record ``runs/signoff-release-03.rst``, commit ``00b0ee1``): the frozen
+From end-to-end run 04 (record ``runs/signoff-e2e-04.rst``, commit ``99e1853``): the frozen
 partition, the top after its second repair round, the ECO partition and the ECO top, which is the
 frozen top's database with the ECO partition's views.
 
@@ -128,15 +128,15 @@ frozen top's database with the ECO partition's views.
 figure                                             frozen                    ECO
 =================================================  ========================  ========================
 partition clock arrival at SS, TT, FF              241, 181, 147 ps          246, 184, 149 ps
-top clock arrival at SS, TT, FF                    581, 434, 354 ps          581, 434, 354 ps
-worst skew at FF into a partition (budget 40 ps)   35.6 ps (``u_sector_0``)  38.3 ps (``u_sector_0``)
-worst boundary hold at FF, flat                    44.0 ps (func)            42.2 ps (func)
-worst boundary setup at SS, flat                   181.4 ps (func)           185.5 ps (func)
+top clock arrival at SS, TT, FF                    565, 420, 341 ps          565, 420, 341 ps
+worst skew at FF into a partition (budget 40 ps)   26.8 ps (``u_sector_0``)  29.5 ps (``u_sector_0``)
+worst boundary hold at FF, flat                    42.0 ps (func)            44.2 ps (func)
+worst boundary setup at SS, flat                   224.3 ps (func)           228.3 ps (func)
 static IR drop, partition (share 1%)               0.39%                     0.39%
-static IR drop, top (share 2%)                     1.82% (estimate)          1.82% (estimate)
+static IR drop, top (share 2%)                     1.93% (estimate)          1.94% (estimate)
 =================================================  ========================  ========================
 
-The ECO partition's clock comes 4.4 ps later at SS than the frozen one's, from the new flops on its
+The ECO partition's clock comes 4.5 ps later at SS than the frozen one's, from the new flops on its
 tree; the top was not changed for it.
 
 Power
@@ -162,13 +162,13 @@ The static IR drop limit is 3% per rail, shared out between the levels because t
 ==========  =====  ===================  =========================================  ==================================
 level       share  fed at               figure                                     source
 ==========  =====  ===================  =========================================  ==================================
-partition   1%     its M6 pins          0.39% on VSS and 0.35% on VDD              release run 03, sign-off
-top         2%     M9 under the bumps   1.77% on VDD and 1.82% on VSS              release run 03, sign-off
+partition   1%     its M6 pins          0.39% on VSS and 0.35% on VDD              end-to-end run 04, sign-off
+top         2%     M9 under the bumps   1.93% on VDD and 1.92% on VSS              end-to-end run 04, sign-off
 ==========  =====  ===================  =========================================  ==================================
 
-Both figures are estimates, since the current comes from the fakeram power views. Top run 05 had M8 and M9 straps at a 21.6 um pitch and failed its share with 6.32%; the grid above, for which the specification (section Power) predicts about 1.6%, gives 1.82%.
+Both figures are estimates, since the current comes from the fakeram power views. Top run 05 had M8 and M9 straps at a 21.6 um pitch and failed its share with 6.32%; the grid above, for which the specification (section Power) predicts about 1.6%, gives 1.93%.
 
-On the encode workload at TT the partition draws 86.2 mW, of which 69.9 mW is in the SRAMs (partition run 04), and the whole block 354.4 mW (release run 03, which also gives the partition's 86.2 mW). Both figures are estimates, since they rest on the fakeram power views.
+On the encode workload at TT the partition draws 86.2 mW, of which 69.9 mW is in the SRAMs (partition run 04), and the whole block 354.4 mW (end-to-end run 04, which also gives the partition's 86.2 mW). Both figures are estimates, since they rest on the fakeram power views.
 
 Scan
 ----
@@ -178,8 +178,8 @@ Full scan has 16 chains in each partition and 8 in the top, and every chain stay
 ==================  ======  ============================  ==================  ==============================================
 chains              count   ``kilifi_pfe`` ports          partition ports     scan flops
 ==================  ======  ============================  ==================  ==============================================
-top                 8       ``scan_in[7:0]``              none                8,049 (release run 03)
-``u_sector_0``      16      ``scan_in[23:8]``             ``scan_in[15:0]``   4,964, 310 or 311 a chain (release run 03)
+top                 8       ``scan_in[7:0]``              none                8,433 (end-to-end run 04)
+``u_sector_0``      16      ``scan_in[23:8]``             ``scan_in[15:0]``   4,964, 310 or 311 a chain (end-to-end run 04)
 ``u_sector_1``      16      ``scan_in[39:24]``            ``scan_in[15:0]``   as ``u_sector_0``
 ``u_sector_2``      16      ``scan_in[55:40]``            ``scan_in[15:0]``   as ``u_sector_0``
 ``u_sector_3``      16      ``scan_in[71:56]``            ``scan_in[15:0]``   as ``u_sector_0``
@@ -240,6 +240,6 @@ The metal-only ECO rounds feature 3 to nearest (interface document, section Dopp
 What was run
 ------------
 
-``make signoff`` in release run 03 (commit ``00b0ee1``) built the hand-off views of both designs from its own signed-off databases: ``make collect-handoff`` took 5 minutes, wrote 17 files with their ``MANIFEST`` into ``build/handoff/frozen/``, and read each of the six SDC files back on its netlist without a warning; ``make handoff-eco`` did the same for the ECO into ``build/handoff/eco/``.
+``make signoff`` in end-to-end run 04 (commit ``99e1853``) built the hand-off views of both designs from its own signed-off databases: ``make collect-handoff`` took 8 minutes, wrote 17 files with their ``MANIFEST`` into ``build/handoff/frozen/``, and read each of the six SDC files back on its netlist without a warning; ``make handoff-eco`` did the same for the ECO into ``build/handoff/eco/``.
 
-The step failed, as it must, on a missing top results folder (it named the four missing files) and on a partition netlist in which the register used as the reference pin had been renamed (the read-back stopped at ``pin 'u_formatter.offset_x[1]$_DFFE_PP_/CLK' not found``). ``make handoff`` with its build prerequisites has not been run, and ``make handoff-eco`` has been run only without ECO results. ``make handoff-metal`` has not been run, since no metal-ECO database has been built yet.
+The step failed, as it must, on a missing top results folder (it named the four missing files) and on a partition netlist in which the register used as the reference pin had been renamed (the read-back stopped at ``pin 'u_formatter.offset_x[1]$_DFFE_PP_/CLK' not found``). ``make handoff`` with its build prerequisites has not been run (``make signoff`` runs ``make collect-handoff`` on the databases that it has built). ``make handoff-metal`` has not been run, since no metal-ECO database has been built yet.

@@ -28,9 +28,9 @@ Sector n holds the azimuth bins whose top two bits equal n. The east pair is pla
 Size
 ~~~~
 
-The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end runs 02 and 03 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition, in run 04 and again in end-to-end runs 02 and 03, and 38,311 in the top of the station fix with spares (end-to-end run 02; 36,114 in release 1.0).
+The planned size of each level is its synthesized cell count at C = 2 with the frozen RTL. The synthesis reports of partition run 04 and of end-to-end run 04 give the counts in the table above, which leave out the 11 macros and the four partitions. The requirements estimated 24,000 and 16,000. The figure ``cells`` in each level's limits (48,000 for the partition and 32,000 for the top) sets the specification's size ceiling and is not a planned count. Sign-off allows up to 1.5 times it in synthesized cells, buffers and ties aside, which is 72,000 and 48,000. Its size check counted 28,898 cells in the partition, in run 04 and again in end-to-end run 04, and 38,311 in the top (end-to-end run 04; 36,114 in release 1.0).
 
-The top is about 2.6 times its estimate. To see where the cells go, ``make units-top`` synthesizes the top RTL again with the flow's top settings, except that every unit below is kept as a module of its own (``SYNTH_WRAPPERS`` extended by the unit modules), and counts each unit's cells and flops (``scripts/unit_cells.py``). The kept boundaries change what synthesis can share, so the units add up to 406 cells fewer than the flat synthesis. The flop count, 8,433, is the same in both. Every unit's count includes its clock gate.
+The top is about 2.6 times its estimate. To see where the cells go, ``make units-top`` synthesizes the top RTL again with the flow's top settings, except that every unit below is kept as a module of its own (``SYNTH_WRAPPERS`` extended by the unit modules), and counts each unit's cells and flops (``scripts/unit_cells.py``). The kept boundaries change what synthesis can share, so the units add up to 406 cells fewer than the flat synthesis. The flop count, 8,433, is the same in both. Every unit's count includes its clock gate. The table is from ``make units-top`` at commit ``d56a928``, whose top RTL and synthesis settings end-to-end run 04 built.
 
 =====================================================  ======  =====  ======
 unit                                                   cells   flops  share

@@ -49,3 +49,8 @@ e2e-03,top,drt,+29.5,0,+9.1,0,0,,5875280,station fix without spares: global rout
 e2e-03,top,signoff,-29.8,-510.1,+5.2,0,0,6726,5875280,SIGNOFF FAIL kilifi_pfe 28 passed failed slack: 25 endpoints npu_ready to u_merge.skid_data; flat timing FAIL -36.3 ps (ECO -39.9); each round's slew buffer on the path unseen by its setup repair (EST-0027): +10.8 -7.3 -29.8 ps; IR 1.93%; clock slew 59.2 ps TT; scan ingress fourstate pass
 kilifi_pfe-10,top,signoff,+10.4,0,+5.2,0,0,6726,5744467 at a 10 ps round margin,end-to-end run 03's routed top base; rounds hold slew repair off 118 nets under 40 ps and repair setup by sizing and swaps: 31 and 1 cells; SIGNOFF PASS 29 checks; flat +3.7 ps but RCS-gate flat -0.04 ps passed as -0.0 (check now rounds slacks down and fails on it)
 kilifi_pfe-11,top,signoff,+25.0,0,+5.2,0,0,6726,5744467,end-to-end run 03's routed top base; round margin 20 ps: 4 NAND2 to SLVT and one to x2 on npu_ready's skid gates; 36 and 1 cells; SIGNOFF PASS 29 checks; flat +12.0/+5.1 ps (RCS-gate +6.5/+5.1); IR 1.93%; clock slew 59.2 ps TT
+e2e-04,partition,signoff,+12.0,0,+10.0,0,0,4679,99e1853,make signoff --record from a clean checkout (code of 5744467): SIGNOFF PASS 28 checks; figures equal release run 03; 77 minutes to views (route 9792/1133/773/6/1/1/0 markers)
+e2e-04,partition_eco,signoff,+6.5,0,+10.0,0,0,4785,99e1853,SIGNOFF PASS 29 checks; 751 added 1 removed 16 resized 5 moved 1325 nets rerouted; 102 minutes on 4 threads
+e2e-04,top,drt,+29.5,0,+9.1,0,0,,99e1853,global route without overflow (M3 35%); route clean after 11334/1191/644/10/0 markers (55 minutes); rounds: +10.8 -> 36 cells 75 nets (4 NAND2 to SLVT and one to x2) -> +24.5 -> 1 hold buffer; top built in 157 minutes
+e2e-04,top,signoff,+25.0,0,+5.2,0,0,6726,99e1853,SIGNOFF PASS 29 checks; flat +12.0/+5.1 ps (RCS-gate +6.5/+5.1); IR 1.93%; port skew 21.9 ps; clock slew 59.2 ps TT; rate 1013/1009/1009/1013 cycles; scan ingress fourstate pass
+e2e-04,top_eco,signoff,+25.0,0,+5.2,0,0,6726,99e1853,SIGNOFF PASS kilifi_pfe_eco 30 checks; [frozen] 0 changes against the frozen top; IR 1.94%; 355.1 mW; flat +6.5/+5.1 ps; run ended 11:09 with 30 steps passed in 5 h 34 min
