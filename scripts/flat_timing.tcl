@@ -144,14 +144,9 @@ if {$mode ne "func"} {
 }
 
 # The top constraints give the boundary 40 ps more hold uncertainty for the partition's clock
-# skew, which the flat netlist now carries itself. The allowance is removed so that it is not
-# counted twice.
-set boundary_pins [get_pins u_sector_*/clk]
-set boundary_receivers [get_cells -quiet {u_egress_*.capture_* u_station_*.partition_ready* u_tap_*.idle_copy*}]
-if {[llength $boundary_receivers]} {
-    lappend boundary_pins {*}[get_pins -of_objects $boundary_receivers -filter "is_register_clock"]
-}
-unset_clock_uncertainty -hold $boundary_pins
+# skew, which the flat netlist now carries itself. The pins' own uncertainties are removed, both
+# setup and hold, so that those pins take the clock's again and the allowance is not counted twice.
+unset_clock_uncertainty $boundary_clock_pins
 
 if {[info exists ::env(FLAT_TIMING_SDC)] && $::env(FLAT_TIMING_SDC) ne ""} {
     source $::env(FLAT_TIMING_SDC)

@@ -7,16 +7,24 @@ if {![info exists top_period]} {
 
 # clock
 create_clock -name clk -period $top_period [get_ports clk]
-set_clock_uncertainty -setup 30 [get_clocks clk]
-set_clock_uncertainty -hold 10 [get_clocks clk]
+set clock_setup_uncertainty 30
+set clock_hold_uncertainty 10
+set_clock_uncertainty -setup $clock_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $clock_hold_uncertainty [get_clocks clk]
 
 # Hold across the partition boundary. Either side's clock may be 40 ps off the other's at FF, as
 # the partition constraints also assume, so the checks at the partition pins and at the spine
-# registers that capture partition outputs carry 40 ps more hold uncertainty.
-set boundary_hold_uncertainty 50
+# registers that capture partition outputs carry 40 ps more hold uncertainty. An uncertainty set
+# on a pin takes the place of the clock's for both checks there, so these pins are given the
+# clock's setup uncertainty as well.
+set boundary_hold_uncertainty [expr {$clock_hold_uncertainty + 40}]
 set boundary_receivers [get_cells -quiet {u_egress_*.capture_* u_station_*.partition_ready* u_tap_*.idle_copy*}]
-set_clock_uncertainty -hold $boundary_hold_uncertainty [get_pins u_sector_*/clk]
-set_clock_uncertainty -hold $boundary_hold_uncertainty [get_pins -of_objects $boundary_receivers -filter "is_register_clock"]
+set boundary_clock_pins [get_pins u_sector_*/clk]
+if {[llength $boundary_receivers]} {
+    lappend boundary_clock_pins {*}[get_pins -of_objects $boundary_receivers -filter "is_register_clock"]
+}
+set_clock_uncertainty -setup $clock_setup_uncertainty $boundary_clock_pins
+set_clock_uncertainty -hold $boundary_hold_uncertainty $boundary_clock_pins
 
 # On-chip variation. The partition views have a corner each and time only the port registers,
 # since no SRAM path reaches a partition pin, so the common derate covers them too.
