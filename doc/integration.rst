@@ -98,29 +98,29 @@ There is one clock, ``clk``, at the top's south edge. Each partition's ``clk`` i
 =========================================================  ======  ======  ======  ==============================================
 figure                                                     SS      TT      FF      source
 =========================================================  ======  ======  ======  ==============================================
-partition: mean clock arrival at its port registers        241 ps  181 ps  147 ps  end-to-end run 04, sign-off
-top: mean clock arrival at port registers, from ``clk``    565 ps  420 ps  341 ps  end-to-end run 04, sign-off
+partition: mean clock arrival at its port registers        241 ps  181 ps  147 ps  end-to-end run 05, sign-off
+top: mean clock arrival at port registers, from ``clk``    569 ps  423 ps  343 ps  end-to-end run 05, sign-off
 =========================================================  ======  ======  ======  ==============================================
 
 The partition figures are also given in the specification, section Timing budgets. Whoever rebuilds the partition must keep its insertion delay near them or rebuild the top's tree, since the top delays each tap's output to place the partition's port registers near the spine stations that talk to them.
 
-The boundary has a skew budget of 40 ps at FF (specification, section Timing budgets). Each side's constraints assume that the other side's clock may be 40 ps late. In the partition's SDC that is the minimum input delay of -8 ps and the minimum output delay of -40 ps, and in the top's SDC a hold uncertainty of 50 ps (10 ps plus 40 ps) on the partition ``clk`` pins and on the spine registers that capture partition outputs. In end-to-end run 04 the flat timing gave these skews at FF from the spine to each partition's port registers, with the worst boundary hold slack beside them:
+The boundary has a skew budget of 40 ps at FF (specification, section Timing budgets). Each side's constraints assume that the other side's clock may be 40 ps late. In the partition's SDC that is the minimum input delay of -8 ps and the minimum output delay of -40 ps, and in the top's SDC a hold uncertainty of 50 ps (10 ps plus 40 ps) on the partition ``clk`` pins and on the clock pins of the spine registers that capture partition outputs. An uncertainty set on a pin takes the place of the clock's for both checks there, so the same pins also carry the clock's 30 ps setup uncertainty. In end-to-end run 05 the flat timing gave these skews at FF between the spine and each partition's port registers, into the partition and out of it, with the worst boundary hold slack beside them:
 
-==============  =============  ==================
-instance        skew at FF     worst hold in
-==============  =============  ==================
-``u_sector_0``  26.8 ps        53.0 ps
-``u_sector_1``  26.1 ps        51.7 ps
-``u_sector_2``  21.1 ps        47.0 ps
-``u_sector_3``  9.5 ps         68.3 ps
-==============  =============  ==================
+==============  ============  =============  ===============  ================
+instance        skew in, FF   skew out, FF   worst hold in    worst hold out
+==============  ============  =============  ===============  ================
+``u_sector_0``  26.4 ps       40.7 ps        49.9 ps          47.6 ps
+``u_sector_1``  27.5 ps       16.6 ps        53.0 ps          43.7 ps
+``u_sector_2``  32.1 ps       13.5 ps        49.2 ps          46.5 ps
+``u_sector_3``  6.4 ps        40.8 ps        61.9 ps          44.8 ps
+==============  ============  =============  ===============  ================
 
-Every skew is within the 40 ps budget, though above the 15 ps aim in three partitions.
+The skew out of ``u_sector_0`` and ``u_sector_3`` is 0.7 and 0.8 ps beyond the 40 ps budget. In both the latest spine register that captures a partition output is ``capture_valid`` of the partition's egress station, which the top's first repair round gave a clock buffer of its own for its clock slew; hold on those crossings is still met by 47.6 and 44.8 ps in the flat netlist. Every other skew is within the budget, though four of them are above the 15 ps aim.
 
 Final-run figures
 ~~~~~~~~~~~~~~~~~
 
-From end-to-end run 04 (record ``runs/signoff-e2e-04.rst``, commit ``99e1853``): the frozen
+From end-to-end run 05 (record ``runs/signoff-e2e-05.rst``, commit ``e3a396c``): the frozen
 partition, the top after its second repair round, the ECO partition and the ECO top, which is the
 frozen top's database with the ECO partition's views.
 
@@ -128,10 +128,11 @@ frozen top's database with the ECO partition's views.
 figure                                             frozen                    ECO
 =================================================  ========================  ========================
 partition clock arrival at SS, TT, FF              241, 181, 147 ps          246, 184, 149 ps
-top clock arrival at SS, TT, FF                    565, 420, 341 ps          565, 420, 341 ps
-worst skew at FF into a partition (budget 40 ps)   26.8 ps (``u_sector_0``)  29.5 ps (``u_sector_0``)
-worst boundary hold at FF, flat                    42.0 ps (func)            44.2 ps (func)
-worst boundary setup at SS, flat                   224.3 ps (func)           228.3 ps (func)
+top clock arrival at SS, TT, FF                    569, 423, 343 ps          569, 423, 343 ps
+worst skew at FF into a partition (budget 40 ps)   32.1 ps (``u_sector_2``)  34.8 ps (``u_sector_2``)
+worst skew at FF out of partition (budget 40 ps)   40.8 ps (``u_sector_3``)  38.4 ps (``u_sector_0``)
+worst boundary hold at FF, flat                    43.7 ps (func)            46.0 ps (func)
+worst boundary setup at SS, flat                   166.8 ps (func)           170.9 ps (func)
 static IR drop, partition (share 1%)               0.39%                     0.39%
 static IR drop, top (share 2%)                     1.93% (estimate)          1.94% (estimate)
 =================================================  ========================  ========================
@@ -162,13 +163,13 @@ The static IR drop limit is 3% per rail, shared out between the levels because t
 ==========  =====  ===================  =========================================  ==================================
 level       share  fed at               figure                                     source
 ==========  =====  ===================  =========================================  ==================================
-partition   1%     its M6 pins          0.39% on VSS and 0.35% on VDD              end-to-end run 04, sign-off
-top         2%     M9 under the bumps   1.93% on VDD and 1.92% on VSS              end-to-end run 04, sign-off
+partition   1%     its M6 pins          0.39% on VSS and 0.35% on VDD              end-to-end run 05, sign-off
+top         2%     M9 under the bumps   1.93% on VDD and 1.92% on VSS              end-to-end run 05, sign-off
 ==========  =====  ===================  =========================================  ==================================
 
 Both figures are estimates, since the current comes from the fakeram power views. Top run 05 had M8 and M9 straps at a 21.6 um pitch and failed its share with 6.32%; the grid above, for which the specification (section Power) predicts about 1.6%, gives 1.93%.
 
-On the encode workload at TT the partition draws 86.2 mW, of which 69.9 mW is in the SRAMs (partition run 04), and the whole block 354.4 mW (end-to-end run 04, which also gives the partition's 86.2 mW). Both figures are estimates, since they rest on the fakeram power views.
+On the encode workload at TT the partition draws 86.2 mW, of which 69.9 mW is in the SRAMs (partition run 04), and the whole block 354.4 mW (end-to-end run 05, which also gives the partition's 86.2 mW). Both figures are estimates, since they rest on the fakeram power views.
 
 Scan
 ----
@@ -178,8 +179,8 @@ Full scan has 16 chains in each partition and 8 in the top, and every chain stay
 ==================  ======  ============================  ==================  ==============================================
 chains              count   ``kilifi_pfe`` ports          partition ports     scan flops
 ==================  ======  ============================  ==================  ==============================================
-top                 8       ``scan_in[7:0]``              none                8,433 (end-to-end run 04)
-``u_sector_0``      16      ``scan_in[23:8]``             ``scan_in[15:0]``   4,964, 310 or 311 a chain (end-to-end run 04)
+top                 8       ``scan_in[7:0]``              none                8,433 (end-to-end run 05)
+``u_sector_0``      16      ``scan_in[23:8]``             ``scan_in[15:0]``   4,964, 310 or 311 a chain (end-to-end run 05)
 ``u_sector_1``      16      ``scan_in[39:24]``            ``scan_in[15:0]``   as ``u_sector_0``
 ``u_sector_2``      16      ``scan_in[55:40]``            ``scan_in[15:0]``   as ``u_sector_0``
 ``u_sector_3``      16      ``scan_in[71:56]``            ``scan_in[15:0]``   as ``u_sector_0``
@@ -240,6 +241,6 @@ The metal-only ECO rounds feature 3 to nearest (interface document, section Dopp
 What was run
 ------------
 
-``make signoff`` in end-to-end run 04 (commit ``99e1853``) built the hand-off views of both designs from its own signed-off databases: ``make collect-handoff`` took 8 minutes, wrote 17 files with their ``MANIFEST`` into ``build/handoff/frozen/``, and read each of the six SDC files back on its netlist without a warning; ``make handoff-eco`` did the same for the ECO into ``build/handoff/eco/``.
+``make signoff`` in end-to-end run 05 (commit ``e3a396c``) built the hand-off views of both designs from its own signed-off databases: ``make collect-handoff`` took 9 minutes, wrote 17 files with their ``MANIFEST`` into ``build/handoff/frozen/``, and read each of the six SDC files back on its netlist without a warning; ``make handoff-eco`` did the same for the ECO into ``build/handoff/eco/``.
 
 The step failed, as it must, on a missing top results folder (it named the four missing files) and on a partition netlist in which the register used as the reference pin had been renamed (the read-back stopped at ``pin 'u_formatter.offset_x[1]$_DFFE_PP_/CLK' not found``). ``make handoff`` with its build prerequisites has not been run (``make signoff`` runs ``make collect-handoff`` on the databases that it has built). ``make handoff-metal`` has not been run, since no metal-ECO database has been built yet.

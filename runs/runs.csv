@@ -54,3 +54,8 @@ e2e-04,partition_eco,signoff,+6.5,0,+10.0,0,0,4785,99e1853,SIGNOFF PASS 29 check
 e2e-04,top,drt,+29.5,0,+9.1,0,0,,99e1853,global route without overflow (M3 35%); route clean after 11334/1191/644/10/0 markers (55 minutes); rounds: +10.8 -> 36 cells 75 nets (4 NAND2 to SLVT and one to x2) -> +24.5 -> 1 hold buffer; top built in 157 minutes
 e2e-04,top,signoff,+25.0,0,+5.2,0,0,6726,99e1853,SIGNOFF PASS 29 checks; flat +12.0/+5.1 ps (RCS-gate +6.5/+5.1); IR 1.93%; port skew 21.9 ps; clock slew 59.2 ps TT; rate 1013/1009/1009/1013 cycles; scan ingress fourstate pass
 e2e-04,top_eco,signoff,+25.0,0,+5.2,0,0,6726,99e1853,SIGNOFF PASS kilifi_pfe_eco 30 checks; [frozen] 0 changes against the frozen top; IR 1.94%; 355.1 mW; flat +6.5/+5.1 ps; run ended 11:09 with 30 steps passed in 5 h 34 min
+e2e-05,partition,signoff,+12.0,0,+10.0,0,0,4679,e3a396c,make signoff --record from a clean checkout on a new machine (top constraints: boundary pins carry setup and hold uncertainty): SIGNOFF PASS 28 checks; repeated end-to-end run 04 marker for marker; 65 minutes to views
+e2e-05,partition_eco,signoff,+6.5,0,+10.0,0,0,4785,e3a396c,SIGNOFF PASS 29 checks; 751 added 1 removed 16 resized 5 moved 1325 nets rerouted; 82 minutes on 4 threads
+e2e-05,top,drt,+23.9,0,+9.2,0,0,,e3a396c,new layout (timing-driven placement moved with the constraints); route clean after 11422/1253/690/9/1/1/0 markers (46 minutes); rounds: +32.4 -> 36 cells 71 nets (clock buffers for u_egress_0/3.capture_valid) -> -51.7 at two egress clock-gate enables -> 10 Vt swaps 2 sizings 4 hold buffers; top built in 129 minutes
+e2e-05,top,signoff,+30.5,0,+5.4,0,0,6751,e3a396c,SIGNOFF PASS 29 checks; 580 boundary pins with 30 ps setup and 50 ps hold uncertainty; flat +12.0/+5.3 ps (RCS-gate +6.5/+5.3); skew out of u_sector_0/3 40.7/40.8 ps beyond the 40 ps budget; IR 1.93%; port skew 27.7 ps; clock slew 57.9 ps TT
+e2e-05,top_eco,signoff,+30.5,0,+4.2,0,0,6751,e3a396c,SIGNOFF PASS kilifi_pfe_eco 30 checks; [frozen] 0 changes against the frozen top; IR 1.94%; 355.1 mW; run ended 03:53:50 with 30 steps passed in 4 h 42 min
